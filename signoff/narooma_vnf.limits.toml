@@ -1,0 +1,64 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                     # twice the planned 50,000 cells
+
+[timing]
+
+[[timing.clock]]                   # pixel clock, functional
+name = "clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]                   # APB clock, functional
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+
+[[timing.clock]]                   # pixel clock, scan shift
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]                   # APB clock, scan shift
+name = "pclk"
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.port]]                    # input stream from the ISP front end
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]                    # output stream to the scaler
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]                    # APB3 on pclk
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[limits]
+ir_drop_pct = 2
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram_256x128 = 5.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[goal]]                           # sustained input pixel rate, workload run
+figure = "bench_mpixel_per_s"
+min = 354
+
+[[goal]]                           # input-to-output latency beyond four stripe rows
+figure = "bench_latency_over_rows_cycles"
+max = 120
