@@ -91,12 +91,17 @@ row error        a later row ends before W beats, or its beat W-1 has no end of 
 start-of-frame   ``s_axis_tuser`` on a beat that is not the first of a row            ``STATUS.sof_error``
 ================ =================================================================== ==============================
 
-- The beat that shows the error (a ``tlast`` that comes early, beat W-1 or beat 255 of a first row without ``tlast``, or
-  beat 8 of a first row that was shorter) and every later beat of that stripe are accepted and discarded.
+- The beat that shows the error and every later beat of that stripe are accepted and discarded. That beat is a
+  ``tlast`` before column W-1, beat W-1 of a later row without ``tlast`` (a long row and a missing end of row are
+  the same error), a first-row ``tlast`` before column 8, or beat 255 of a first row without ``tlast``.
 - Outputs that depend only on beats accepted before the error are still emitted. The output row in progress is
   therefore cut short without ``m_axis_tlast``. The next accepted start of frame starts a new stripe normally.
-- A start of frame in mid-row sets ``sof_error`` and starts a new stripe with that beat as its column 0, row 0.
-- Beats before the first start of frame after reset are accepted and discarded, and no flag is set.
+- A start of frame in mid-row sets ``sof_error`` and starts a new stripe with that beat as its column 0, row 0. The
+  interrupted stripe raises no flag of its own.
+- While beats are being discarded, after an error or before the first start of frame after reset, a start of frame
+  starts a stripe and raises no flag. Beats before the first start of frame are accepted and discarded.
+- A beat with both ``s_axis_tuser`` and ``s_axis_tlast`` starts a stripe whose first row has one beat, which is a
+  width error.
 
 Registers
 ---------
