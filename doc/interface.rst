@@ -143,7 +143,9 @@ Status
   ``clear_pending``. While it is pending the flags read their old values. An error that occurs while the clear is in
   flight may be cleared with it.
 - ``config_lost`` is set when the pixel domain has been reset after it had taken a commit. Software then commits again.
-  Writing 1 clears it.
+  Writing 1 clears it, unless the same write is refused with ``apb_pslverr``. A reset of the pixel domain that
+  lands in the same cycle as the clearing write wins.
+- A write of 0 to ``COMMIT`` is ignored and is not an error.
 - ``busy`` is high while an accepted beat still owes its output beat.
 
 Commits
@@ -158,7 +160,9 @@ A stripe uses the bank that was active when its start of frame was accepted, to 
 3. ``pending`` falls once the acknowledge has been seen and withdrawn. The shadow may then be written again.
 4. The banks swap when the next start of frame is accepted, so that stripe and all later ones use the new settings.
 
-A commit whose ``pending`` bit has fallen before a start-of-frame beat is offered applies to that stripe. A commit that
+A commit whose ``pending`` bit has fallen before a start-of-frame beat is offered applies to that stripe. A second
+commit copied before any start of frame replaces the first in the idle bank, so the latest commit wins. The copy never
+happens in the cycle of an accepted start of frame. A commit that
 is still pending when a start of frame is accepted applies either to that stripe or to the next one; the order is free,
 and the bench accepts both. A second commit right after a bank swap waits until the previous stripe's last pixel has
 left the filter lanes, which takes at most 100 cycles.
@@ -181,7 +185,8 @@ Reset          Clears                                                           
   Both fall within two ``clk`` cycles of ``rst_n`` falling. The first beat may be accepted in the first slot after the
   synchronized reset ends, and the engine then waits for a start of frame.
 - During ``pclk``-domain reset ``apb_pready`` is low, so no APB access completes. It falls within two ``pclk`` cycles
-  of ``presetn`` falling.
+  of ``presetn`` falling, and rises two ``pclk`` cycles after the synchronized reset ends, once the shadow reset is
+  over, so that a write in the first access after reset is kept.
 - A ``clk``-domain reset alone returns both banks to the defaults. A commit that was in flight completes once the reset
   ends, since the request is still raised, and ``config_lost`` is set either way.
 - A ``pclk``-domain reset alone leaves the pixel domain's banks and traffic untouched. The commit request falls first
