@@ -74,7 +74,7 @@ An output beat is produced when the input beat four rows below and four columns 
 then takes a fixed number of cycles. With ``m_axis_tready`` held high and full-rate input, the latency from an input beat
 to the output beat of the same row and column is at most 4 W 6/``LANES`` + 120 cycles.
 
-The output FIFO holds 32 beats. The engine keeps one credit for each free FIFO entry and accepts a beat that will produce
+The output FIFO holds 32 beats (64 with ``LANES`` = 3). The engine keeps one credit for each free FIFO entry and accepts a beat that will produce
 an output only while it holds a credit. Beats that produce no output (rows 0 to 7 and columns 0 to 7 of a stripe) need no
 credit. When ``m_axis_tready`` is low for long, the input therefore stalls, and no beat is ever lost.
 
