@@ -5,38 +5,86 @@
     "rtl/vnf_clock_gate.sv",
     "rtl/vnf_sync.sv",
     "rtl/vnf_reset_sync.sv",
-    "rtl/vnf_sram_256x128.sv",
-    "rtl/vnf_sram_256x64.sv",
     "rtl/vnf_divider.sv",
-    "rtl/vnf_filter_lane.sv",
+    "rtl/vnf_sram_256x64.sv",
+    "rtl/vnf_sram_256x128.sv",
     "rtl/vnf_line_stack.sv",
+    "rtl/vnf_input_sequencer.sv",
+    "rtl/vnf_filter_lane.sv",
     "rtl/vnf_fusion.sv",
     "rtl/vnf_chroma_rescaler.sv",
     "rtl/vnf_apb_regs.sv",
-    "rtl/vnf_input_sequencer.sv",
     "rtl/narooma_vnf.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "narooma_vnf_tb",
-    "files": ["tb/narooma_vnf_tb.sv"],
+    "files": [
+      "tb/narooma_vnf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=malformed",
+      "+test=commit",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=reset_handshake",
+      "+test=black",
+      "+test=saturate"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vnf_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/narooma_vnf.sdc"]},
-  "goal": {"figure": "bench_mpixel_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/narooma_vnf.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpixel_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -653,8 +653,9 @@ module narooma_vnf #(
   assign scan_out = '0;
 
   // SCHEDULE CHECKS
+  // The pin is read as well, because the synchronized reset is still unknown in the first cycles from power-up.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst_n && !rst) begin
       assert (fusion_valid == event_age[OUTPUT_CYCLE]);
     end
   end
@@ -664,7 +665,7 @@ module narooma_vnf #(
       localparam int RESULT = result_cycle(channel, pass);
 
       always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (rst_n && !rst) begin
           assert (result_strobe[channel][pass] == event_age[RESULT]);
         end
       end
