@@ -62,8 +62,8 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=reset_handshake",
-      "+test=black",
-      "+test=saturate"
+      "+test=content",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

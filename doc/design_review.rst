@@ -26,7 +26,7 @@ R4      medium    A ``clk`` reset alone left the active table at its     Both ba
                   and a reset between copy and acknowledge reported a    commit again.
                   lost commit as done.
 R5      medium    Yv = 0 and Yf = 0 gave q = 2047, so a black pixel      q = 512 when Yv and Yf are both 0. q = 2047 stays for  Model test ``test_black_pixel_keeps_chroma``;
-                  with C = 520 came out at 544.                          Yv = 0 with Yf > 0.                                    bench run ``black``.
+                  with C = 520 came out at 544.                          Yv = 0 with Yf > 0.                                    bench run ``content``.
 R6      medium    0.15 um2 a cell underestimated the area: 12,000 scan   The outline is sized from the summed cell area of the  Utilization check over the L core in CI.
                   flops at 0.3645 um2 alone fill 58% of that budget, so  scan-swapped netlist.
                   the first floorplan would start near 58%.

@@ -15,6 +15,9 @@ DEFAULT_CONFIG = (model.DEFAULT_TABLE, model.DEFAULT_SHIFT)
 SECOND_CONFIG = (SECOND_TABLE, 3)
 THIRD_CONFIG = (THIRD_TABLE, 6)
 
+# Equal range weights reduce every pass to the 1-2-1 Gaussian, whatever the guide.
+FLAT_CONFIG = ([200] * 16, 2)
+
 
 def triangle(phase, period, amplitude):
     ramp = np.abs(2 * (phase % period) - period)
@@ -127,6 +130,57 @@ def saturating_stripe(seed, height, width):
     return clip(y), clip(c), clip(n)
 
 
+def block_texture(rng, height, width, block=4):
+    rows = -(-height // block)
+    columns = -(-width // block)
+    contrast = np.exp(rng.uniform(0, np.log(1024), (rows, columns))).astype(np.int64)
+    middle = rng.integers(0, 1024, (rows, columns))
+    contrast = np.kron(contrast, np.ones((block, block), dtype=np.int64))[:height, :width]
+    middle = np.kron(middle, np.ones((block, block), dtype=np.int64))[:height, :width]
+    spread = (rng.integers(0, 1 << 20, (height, width)) * contrast) >> 20
+    return clip(middle + spread - contrast // 2)
+
+
+# Blocks of every contrast from 1 to 1023, so that the guide differences reach every range-table index
+# at every range shift.
+def textured_stripe(rng, height, width):
+    y = block_texture(rng, height, width)
+    n = block_texture(rng, height, width)
+    c = rng.integers(0, 1024, (height, width))
+    return y, c, n
+
+
+def sparse_noise(rng, height, width, percent):
+    signs = rng.choice([-1, 1], (height, width))
+    return np.where(rng.integers(0, 1000, (height, width)) < 10 * percent, signs, 0)
+
+
+# Parabolas of period 8 across the columns, opening upward in Y and downward in N, with sparse +-1 noise.
+# Where a 5x5 neighbourhood holds one parabola the two details are nearly constant and far apart, so
+# VY + VN is small and most steps of the blend factor move the fused luma.
+def curved_stripe(seed, height, width, visible_percent, nir_percent):
+    rng = np.random.default_rng(seed)
+    column = np.arange(width) % 8
+    curve = (150 * (2 * column - 7) ** 2) // 8 + np.zeros((height, 1), dtype=np.int64)
+    y = 10 + curve + sparse_noise(rng, height, width, visible_percent)
+    n = 1010 - curve + sparse_noise(rng, height, width, nir_percent)
+    c = rng.integers(300, 724, (height, width))
+    return clip(y), c, clip(n)
+
+
+def flat_stripe(seed, height, width):
+    rng = np.random.default_rng(seed)
+    y = 500 + np.zeros((height, width), dtype=np.int64)
+    n = 300 + sparse_noise(rng, height, width, 30)
+    c = rng.integers(300, 724, (height, width))
+    return y, c, n
+
+
+def random_tables(rng, count):
+    tables = [[int(value) for value in rng.integers(0, 256, 16)] for _ in range(count)]
+    return tables[:2] + [[255 - value for value in table] for table in tables[:2]] + tables[2:]
+
+
 # MALFORMED STRIPES
 
 def set_last(beats, position, last):
@@ -207,27 +261,122 @@ def build_cases():
     stripes = malformed_stripes(street_scene(4, 12, 160), rng)
     cases["malformed"] = (stripes, [DEFAULT_CONFIG], [0] * len(stripes))
 
+    # Stripe 3 repeats the input of stripe 1 with another configuration, for races whose outcome may go
+    # either way. Stripes 4 to 9 each commit a random table, so the banks alternate between them. Tables 2
+    # and 3 are the complements of tables 0 and 1, so that every table bit takes both values in each bank.
+    rng = np.random.default_rng(23)
+    tables = random_tables(rng, 4)
+    shifts = [2, 6, 4, 0, 1, 5]
     cases["commits"] = (
         [model.stripe_beats(*cut(scene, 120, 40, 12)),
          model.stripe_beats(*cut(scene, 152, 24, 10)),
-         model.stripe_beats(*cut(scene, 168, 64, 11))],
-        [DEFAULT_CONFIG, SECOND_CONFIG, THIRD_CONFIG],
-        [0, 1, 2],
+         model.stripe_beats(*cut(scene, 168, 64, 11)),
+         model.stripe_beats(*cut(scene, 152, 24, 10))]
+        + [model.stripe_beats(*textured_stripe(rng, 14, 48)) for _ in tables],
+        [DEFAULT_CONFIG, SECOND_CONFIG, THIRD_CONFIG] + list(zip(tables, shifts)),
+        [0, 1, 2, 2, 3, 4, 5, 6, 7, 8],
     )
 
-    cases["black"] = (
+    cases["content"] = (
         [model.stripe_beats(*black_stripe(5, 14, 48)),
-         model.stripe_beats(*dim_stripe(6, 10, 20))],
-        [DEFAULT_CONFIG],
-        [0, 0],
-    )
-
-    cases["saturate"] = (
-        [model.stripe_beats(*saturating_stripe(7, 12, 64))],
-        [DEFAULT_CONFIG],
-        [0],
+         model.stripe_beats(*dim_stripe(6, 10, 20)),
+         model.stripe_beats(*saturating_stripe(7, 12, 64)),
+         model.stripe_beats(*curved_stripe(8, 20, 64, 8, 12)),
+         model.stripe_beats(*curved_stripe(9, 20, 64, 12, 8)),
+         model.stripe_beats(*curved_stripe(10, 20, 64, 12, 12)),
+         model.stripe_beats(*flat_stripe(11, 12, 24))],
+        [DEFAULT_CONFIG, FLAT_CONFIG],
+        [0, 0, 0, 1, 1, 1, 1],
     )
     return cases
+
+
+# CASE CHECKS
+
+def stripe_planes(stripe):
+    width = next(i for i, beat in enumerate(stripe) if beat[1]) + 1
+    data = np.array([beat[2] for beat in stripe]).reshape(-1, width)
+    return data & 0x3FF, (data >> 10) & 0x3FF, data >> 20
+
+
+# The bench commits before every stripe whose configuration differs from the one before it, and the
+# stripe then runs on the other bank.
+def stripe_banks(config_index):
+    banks = []
+    bank = 0
+    for position, index in enumerate(config_index):
+        if position == 0 or index != config_index[position - 1]:
+            bank ^= 1
+        banks.append(bank)
+    return banks
+
+
+# Every bit of every range-table entry must change an emitted output in each bank, once while it is 0
+# and once while it is 1, so that a bit stuck at either value in either bank shows.
+def check_table_bits(name, stripes, configs, config_index):
+    missing = []
+    banks = stripe_banks(config_index)
+    for bank in (0, 1):
+        seen = set()
+        for stripe, index, stripe_bank in zip(stripes, config_index, banks):
+            if stripe_bank != bank:
+                continue
+            table, shift = configs[index]
+            planes = stripe_planes(stripe)
+            reference = model.process_stripe(*planes, table, shift)
+            for entry in range(16):
+                for bit in range(8):
+                    changed = list(table)
+                    changed[entry] ^= 1 << bit
+                    outputs = model.process_stripe(*planes, changed, shift)
+                    if any((new != old).any() for new, old in zip(outputs, reference)):
+                        seen.add((entry, bit, (table[entry] >> bit) & 1))
+        missing += [(bank, entry, bit, value) for entry in range(16) for bit in range(8) for value in (0, 1)
+                    if (entry, bit, value) not in seen]
+    if missing:
+        raise ValueError(f"{name}: range-table bits (bank, entry, bit, value) change no output: {missing[:8]}")
+
+
+def fused_output(planes, table, shift, numerator_flip=None, divisor_flip=None):
+    y, c, n = (np.asarray(plane, dtype=np.int64) for plane in planes)
+    _, _, base_y, detail_y = model.filter_channel(y, table, shift)
+    _, _, _, detail_n = model.filter_channel(n, table, shift)
+    variance_y = model.variance(detail_y)
+    variance_n = model.variance(detail_n)
+    numerator = 256 * variance_n
+    divisor = variance_y + variance_n
+    if numerator_flip is not None:
+        numerator ^= 1 << numerator_flip
+    if divisor_flip is not None:
+        divisor ^= 1 << divisor_flip
+    factor = np.where(divisor == 0, 128, numerator // np.where(divisor == 0, 1, divisor))
+    factor = np.where(variance_y + variance_n == 0, 128, factor)
+    fused = model.fused_luma(base_y, detail_y, detail_n, factor)
+    chroma = model.rescale_chroma(y, fused, c)
+    height, width = y.shape
+    interior = (slice(4, height - 4), slice(4, width - 4))
+    return fused[interior], chroma[interior]
+
+
+# Every bit of the blend divider's numerator 256 VN and divisor VY + VN must change an emitted output.
+# Numerator bit 0 is left out: both variances are even, so 256 VN + 1 never reaches the next multiple of
+# VY + VN and that bit cannot change the quotient.
+def check_blend_bits(name, stripes, configs, config_index):
+    runs = []
+    for stripe, index in zip(stripes, config_index):
+        planes = stripe_planes(stripe)
+        table, shift = configs[index]
+        runs.append((planes, table, shift, fused_output(planes, table, shift)))
+    missing = []
+    for kind, bits in (("numerator", range(1, 39)), ("divisor", range(31))):
+        for bit in bits:
+            flips = {"numerator_flip": bit} if kind == "numerator" else {"divisor_flip": bit}
+            if not any((new != old).any()
+                       for planes, table, shift, reference in runs
+                       for new, old in zip(fused_output(planes, table, shift, **flips), reference)):
+                missing.append((kind, bit))
+    if missing:
+        raise ValueError(f"{name}: blend-divider bits change no output: {missing}")
 
 
 # FILES
@@ -266,7 +415,10 @@ def write_case(folder, stripes, configs, config_index):
 
 def main(argv):
     target = Path(argv[1]) if len(argv) > 1 else CASES_DIR
-    for name, (stripes, configs, config_index) in build_cases().items():
+    cases = build_cases()
+    check_table_bits("commits", *cases["commits"])
+    check_blend_bits("content", *cases["content"])
+    for name, (stripes, configs, config_index) in cases.items():
         result = write_case(target / name, stripes, configs, config_index)
         beats = sum(len(stripe) for stripe in stripes)
         print(f"{name}: {len(stripes)} stripes, {beats} input beats, {len(result.outputs)} output beats, "

@@ -471,7 +471,7 @@ def test_vectors_are_current(generated):
         assert (generated / name).read_bytes() == (committed / name).read_bytes(), name
 
 
-@pytest.mark.parametrize("case", ["workload", "random", "malformed", "commits", "black", "saturate"])
+@pytest.mark.parametrize("case", ["workload", "random", "malformed", "commits", "content"])
 def test_vector_files_replay(generated, case):
     folder = generated / case
     beats = [(word >> 31, (word >> 30) & 1, word & 0x3FFFFFFF) for word in read_words(folder / "input.hex")]
@@ -506,9 +506,9 @@ def stripe_planes(stripe):
 
 
 def test_black_case_content():
-    stripes, configs, _ = make_vectors.build_cases()["black"]
+    stripes, configs, _ = make_vectors.build_cases()["content"]
     kept = boosted = 0
-    for stripe in stripes:
+    for stripe in stripes[:2]:
         y, c, n = stripe_planes(stripe)
         fused, chroma = model.process_stripe(y, c, n, *configs[0])
         visible = y[4:-4, 4:-4]
@@ -523,7 +523,7 @@ def test_black_case_content():
 
 
 def test_saturate_case_content():
-    stripes, configs, _ = make_vectors.build_cases()["saturate"]
-    fused, chroma = model.process_stripe(*stripe_planes(stripes[0]), *configs[0])
+    stripes, configs, _ = make_vectors.build_cases()["content"]
+    fused, chroma = model.process_stripe(*stripe_planes(stripes[2]), *configs[0])
     for plane in (fused, chroma):
         assert (plane == 0).any() and (plane == 1023).any()

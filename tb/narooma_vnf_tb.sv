@@ -381,6 +381,10 @@ module narooma_vnf_tb;
   // PIXEL MONITOR
   always @(negedge rst_n) reset_event = 1;
 
+  function automatic int reset_delay();
+    return test_mode ? 0 : 2;
+  endfunction
+
   always @(posedge clk) begin
     logic [21:0] beat;
     logic [21:0] wanted;
@@ -405,8 +409,9 @@ module narooma_vnf_tb;
       if (rst_release_edges < 1000) rst_release_edges++;
     end
 
-    // reset behaviour: closed from two edges after the fall until the two-stage synchronizer releases
-    if (checking && ((!rst_n && rst_edges >= 3) || (rst_n && rst_release_edges <= 2))) begin
+    // reset behaviour: closed from two edges after the fall until the two-stage synchronizer releases, and
+    // from the first edge after the fall in test mode, where the pin drives the reset directly
+    if (checking && ((!rst_n && rst_edges > reset_delay()) || (rst_n && rst_release_edges <= reset_delay()))) begin
       if (s_axis_tready) fail("s_axis_tready high during the clk-domain reset");
       if (m_axis_tvalid) fail("m_axis_tvalid high during the clk-domain reset");
     end
@@ -518,7 +523,7 @@ module narooma_vnf_tb;
       if (presetn_high_edges < 1000) presetn_high_edges++;
       presetn_low_edges = 0;
     end
-    if (checking && ((!presetn && presetn_low_edges >= 3) || (presetn && presetn_high_edges <= 2)) && apb_pready) begin
+    if (checking && ((!presetn && presetn_low_edges > reset_delay()) || (presetn && presetn_high_edges <= 2)) && apb_pready) begin
       fail("apb_pready high during the pclk-domain reset");
     end
     if (checking && !apb_lenient && presetn && presetn_high_edges > 6 && apb_psel && apb_penable && !apb_pready) begin
@@ -1112,6 +1117,10 @@ module narooma_vnf_tb;
     int first;
     logic [11:0] unmapped [7];
     int gate;
+    int previous_count;
+    int committed_count;
+    real commit_time;
+    real sof_time;
     load_case("commits");
     initial_reset();
 
@@ -1155,7 +1164,10 @@ module narooma_vnf_tb;
     stream_stripes(1);
     drain();
 
-    // a commit still pending when the start of frame is accepted applies to that stripe or the next
+    // A commit still pending when the start of frame is accepted applies to that stripe or the next. The
+    // start of frame is offered from 0 to 40 ns after the commit's access phase begins, in 24 steps that
+    // are no multiple of either clock period. One accepted before the commit's access completes must keep
+    // the previous configuration.
     first = -1;
     twin = -1;
     for (int s = 0; s < stripe_count && twin < 0; s++) begin
@@ -1164,7 +1176,10 @@ module narooma_vnf_tb;
         first = s;
       end
     end
-    if (twin >= 0) begin
+    if (twin < 0) fail("bench: the commits case needs two stripes with the same input and different configurations");
+    previous_count = 0;
+    committed_count = 0;
+    for (int point = 0; point < 24; point++) begin
       commit_config(stripe_config[first]);
       write_shadow(stripe_config[twin]);
       stripe_alternate[first] = twin;
@@ -1172,21 +1187,31 @@ module narooma_vnf_tb;
       gate = new_gate();
       push_stripe(first, gate);
       fork
-        apb_write(COMMIT_ADDRESS, 32'h1);
+        begin
+          apb_write(COMMIT_ADDRESS, 32'h1);
+          commit_time = apb_access_time;
+        end
         begin
           wait (apb_psel && apb_penable);
+          #(1.73 * point);
           gate_open[gate] = 1;
         end
       join
       wait_pending_clear();
       push_stripe(twin);
-      drain();
-      stripe_alternate[first] = -1;
-      $display("commit pending at a start of frame: stripe %0d took the %s configuration", first,
-               alternate_outcome[first] == 2 ? "committed" : alternate_outcome[first] == 1 ? "previous" : "either");
-    end else begin
-      $display("note: no two stripes of the commits case share their input, so the commit pending at a start of frame is not run");
+      drain(20);
+      sof_time = cycle_time(accept_cycle[stripe_in_start[first]]);
+      if (alternate_outcome[first] == 3) fail($sformatf("bench: stripes %0d and %0d give the same output", first, twin));
+      if (alternate_outcome[first] == 2 && sof_time < commit_time) begin
+        fail($sformatf("stripe %0d took the committed configuration, but its start of frame was accepted at %0.3f ns, before the commit completed at %0.3f ns",
+                       first, sof_time, commit_time));
+      end
+      if (alternate_outcome[first] == 1) previous_count++;
+      if (alternate_outcome[first] == 2) committed_count++;
     end
+    stripe_alternate[first] = -1;
+    $display("commit pending at a start of frame: stripe %0d took the previous configuration %0d times, the committed one %0d times",
+             first, previous_count, committed_count);
     finish_run();
   endtask
 
@@ -1329,6 +1354,10 @@ module narooma_vnf_tb;
     int follow;
     int gate;
     int base;
+    int twin;
+    int previous_count;
+    int committed_count;
+    longint target;
     load_case("commits");
     initial_reset();
     ready_mode = READY_ALWAYS;
@@ -1398,6 +1427,122 @@ module narooma_vnf_tb;
       gate_open[gate] = 1;
       drain(20);
     end
+
+    // The same pclk-domain reset swept across the end of the tail wait, from 64 clk cycles before it to
+    // 28 after it in steps of 4. The reset clears the commit request within three pclk cycles, and the
+    // request's synchronizer adds two clk cycles, so the first point drops the commit and the last comes
+    // after the copy. Every other point may go either way, but the next stripe never sees the defaults or
+    // a mix of the two configurations.
+    twin = find_twin(active);
+    if (twin < 0 || default_config(stripe_config[twin])) fail($sformatf("bench: the commits case needs a twin of stripe %0d with another configuration, not the defaults", active));
+    previous_count = 0;
+    committed_count = 0;
+    for (int point = 0; point < 24; point++) begin
+      commit_config(stripe_config[older]);
+      stream_order = '{older, active};
+      base = stripe_starts[active];
+      stream_stripes();
+      gate = new_gate();
+      push_stripe(active, gate);
+      write_shadow(stripe_config[twin]);
+      wait_started(active, base);
+      stripe_alternate[active] = twin;
+      alternate_outcome[active] = 0;
+      apb_write(COMMIT_ADDRESS, 32'h1);
+      target = accept_cycle[stripe_in_start[active]] + 100 - 64 + 4 * point;
+      if (cycle >= target) fail("bench: the commit after the bank swap completed too late for the reset sweep");
+      while (cycle < target) @(negedge clk);
+      pulse_resets(0, 1, 0, 0, 4);
+      wait_pclk(4);
+      check_default_registers();
+      apb_check(STATUS_ADDRESS, 32'h0, 32'h20F);
+      gate_open[gate] = 1;
+      drain(20);
+      stripe_alternate[active] = -1;
+      if (alternate_outcome[active] == 3) fail($sformatf("bench: stripes %0d and %0d give the same output", active, twin));
+      if (point == 0 && alternate_outcome[active] != 1) fail("the commit survived a pclk-domain reset 64 cycles before the end of the tail wait");
+      if (point == 23 && alternate_outcome[active] != 2) fail("the commit was lost to a pclk-domain reset 28 cycles after the end of the tail wait");
+      if (alternate_outcome[active] == 1) previous_count++;
+      if (alternate_outcome[active] == 2) committed_count++;
+    end
+    $display("pclk-domain reset across the tail wait: the next stripe kept the active configuration %0d times, took the committed one %0d times",
+             previous_count, committed_count);
+    finish_run();
+  endtask
+
+  // RUN: TEST MODE
+  // test_mode stays high and scan_en low throughout. Each reset then comes straight from its pin, and the
+  // monitors expect the ports closed from the first edge after the pin falls.
+  task automatic run_test_mode();
+    int stripe;
+    int other;
+    int plain;
+    int base;
+    load_case("commits");
+    test_mode = 1;
+    initial_reset();
+    stripe = choose_stripe(0, -1, -1, 1);
+    other = choose_stripe(0, stripe_config[stripe], -1, 1);
+    plain = -1;
+    for (int s = 0; s < stripe_count; s++) if (stripe_regular[s] && default_config(stripe_config[s])) plain = s;
+    if (stripe < 0 || other < 0 || plain < 0) fail("bench: the commits case needs the defaults and two other configurations");
+    ready_mode = READY_ALWAYS;
+    credit_check = 1;
+
+    // traffic
+    apb_check(ID_ADDRESS, ID_VALUE);
+    commit_config(stripe_config[stripe]);
+    push_stripe(stripe);
+    drain();
+
+    // clk-domain reset half way through a stripe, at three phases of both clocks
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      commit_config(stripe_config[other]);
+      base = stripe_starts[other];
+      push_stripe(other);
+      wait_accepted(other, base, stripe_in_count[other] / 2);
+      #(3.61 * pulse);
+      pulse_resets(1, 0, 48, 4, 0);
+      wait_clk(16);
+      if (first_accept_after_reset < 0 || first_accept_after_reset - pixel_release_cycle > 16) begin
+        fail("no input beat accepted within 16 cycles after the clk-domain reset in test mode");
+      end
+      wait_status(STATUS_CONFIG_LOST, 32'h30F, 20, "config_lost after the clk-domain reset in test mode");
+      apb_write(STATUS_ADDRESS, STATUS_CONFIG_LOST);
+      drain();
+      apb_check(STATUS_ADDRESS, 32'h0, 32'h30F);
+
+      // both banks hold the defaults
+      push_stripe(plain);
+      drain();
+    end
+
+    // pclk-domain reset while a stripe streams, with an access in the first cycle after it
+    commit_config(stripe_config[stripe]);
+    hook_position = 1;
+    hook_kind = 1;
+    stream_order = '{stripe, other, stripe};
+    stream_stripes();
+    drain();
+    hook_position = -1;
+    hook_kind = 0;
+
+    // both resets together in mid-stripe
+    base = stripe_starts[other];
+    push_stripe(other);
+    wait_accepted(other, base, stripe_in_count[other] / 3);
+    feed_abort = 1;
+    pulse_resets(1, 1, 48, 4, 4);
+    wait (driver_idle && !feed_abort);
+    wait_pclk(4);
+    apb_write(STATUS_ADDRESS, STATUS_CONFIG_LOST);
+    check_default_registers();
+    apb_check(STATUS_ADDRESS, 32'h0, 32'h30F);
+
+    // traffic again
+    commit_config(stripe_config[other]);
+    stream_order = '{other, stripe, plain};
+    stream_stripes();
     finish_run();
   endtask
 
@@ -1493,8 +1638,8 @@ module narooma_vnf_tb;
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
       "reset_handshake": run_reset_handshake();
-      "black": run_full_rate("black", 0);
-      "saturate": run_full_rate("saturate", 0);
+      "content": run_full_rate("content", 0);
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
