@@ -1,0 +1,258 @@
+Narooma-VNF physical design
+===========================
+
+``narooma_vnf`` is one flat ASAP7 block. Synthesis runs in OpenROAD-flow-scripts (``flow/config.mk``), and every
+later stage is one of our own OpenROAD scripts in ``flow/scripts/``, each reading the database of the stage before
+and writing its own to ``build/narooma_vnf/``. A stage reruns only when the content of one of its inputs changes
+(scripts, settings, RTL or the database before it). ``scripts/stage.py`` keeps a hash of them beside the output.
+
+======================= ================================== ==========================================================
+Stage                   Script                             Work
+======================= ================================== ==========================================================
+``1_synth.v``           ORFS ``synth``                     Yosys with the slang front end, SS Liberty, ``LANES``
+``2_floorplan.odb``     ``floorplan.tcl``                  scan swap, L outline, notch keep-out, macros, taps, pins
+``3_pdn.odb``           ``pdn.tcl``                        power grid, grid connectivity check
+``4_slices.odb``        ``slices.tcl``                     bit-slice registers placed and fixed
+``5_global_place.odb``  ``global_place.tcl``               timing-driven global placement, scan stitching, checks
+``6_place.odb``         ``place.tcl``                      ``repair_design``, ``repair_timing``, detailed placement
+======================= ================================== ==========================================================
+
+``make synth``, ``make floorplan`` (through the grid), ``make place`` and ``make ci-flow`` (through global placement)
+run the stages. ``make synth LANES=3`` writes the three-lane trial to ``build/narooma_vnf_lanes3/``.
+``make check-floorplan`` holds the placed database to the floorplan and scan targets.
+
+Synthesis
+---------
+
+Synthesis maps at the slow corner (``CORNER = WC``) with LVT named first, so that flip-flops and tie cells are LVT,
+and with RVT and SLVT also available. The kit's adder map is left out (``ADDER_MAP_FILE`` empty) and ``SYNTH_ARGS`` is
+``-noabc``, because the kit's ``FAx1`` and ``HAxp5`` adder chains are slow at SS. Yosys would map every flip-flop to
+``DFFHQx4``, which has no scan twin, so the Makefile gives the whole ``DONT_USE_CELLS`` list with ``DFFHQx4`` added on
+make's command line (the platform overwrites the list otherwise). The clock gates are ``ICGx1_ASAP7_75t_R`` instances
+in the RTL and pass through synthesis untouched.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 1.6:1 rectangle of W by H whose northeast corner, 0.35 W by 0.45 H, belongs to the ISP statistics
+block. The core keeps a margin m = 2.16 um (8 rows) from every edge of the L, the notch edges included, so its area is
+
+    core = (W - 2m)(H - 2m) - 0.1575 W H = 1.348 H^2 - 5.2 m H + 4 m^2 (with W = 1.6 H).
+
+We size the core as (cell area + macro area) / 0.53, with the cell area of the synthesized netlist after the scan
+swap, since every flip-flop grows from 0.2916 to 0.3645 um2. ``make outline`` solves for H, rounds H to the row
+height and W and the notch corner to two sites, and writes ``flow/outline.tcl``. The file is committed and stays
+fixed once the RTL is frozen. The figures below come from the two-lane RTL at the time the outline was written.
+
+===================================== =====================
+Quantity                              Value
+===================================== =====================
+cell area after the scan swap         7,789.5 um2
+macro area (2 x 256x128, 2 x 256x64)  4,213.4 um2
+core needed at 53%                    22,647 um2
+W x H                                 214.056 x 133.920 um
+notch corner (x, y)                   139.104, 73.710 um
+notch size                            74.952 x 60.210 um
+core of the L                         22,668.9 um2
+utilization at the floorplan          52.95%
+===================================== =====================
+
+The die and core are rectangles and the notch is kept out on every layer. OpenROAD accepts a polygonal die, but
+``place_pins`` fails on it in the installed version, so we kept the rectangle. In the notch:
+
+- rows are cut back to the core margin, so no cell can be legalized there;
+- a hard placement blockage covers the notch and the margin strip along it;
+- routing obstructions on M1 to M9 cover the notch, which also keeps the grid out;
+- no pin region touches the notch edges or the top edge.
+
+Macros
+~~~~~~
+
+The four fakerams stand in the long leg of the L, since a 256x128 (16.72 x 84 um) does not fit the foot, whose core
+is 69.4 um tall. All their pins are on one vertical M4 edge, west in R0, so MY faces them east. They go
+from west to east along the data flow:
+
+======= ================= ===== ============================ ======================================================
+Stack   Macro             Place Lower left (um)              Reason
+======= ================= ===== ============================ ======================================================
+IN      fakeram_256x128   MY    22.160, 47.760               pins face the lanes, top on the core edge, ``rd_out``
+                                                             centred near mid-height between the two lanes
+G1      fakeram_256x64    R0    95.472, 78.816               pins face the lanes, above G2
+G2      fakeram_256x64    R0    95.472, 36.816               the ``rd_out`` pins of G1 and G2 straddle mid-height
+DET     fakeram_256x128   MY    114.338, 2.160               back to back with G1/G2, pins face the foot
+======= ================= ===== ============================ ======================================================
+
+- The 20 um strip west of IN holds the input sequencer and the ``s_axis`` pin buffers.
+- The lanes fill the 54 um between IN and G1/G2, one above the other.
+- DET stands on the bottom edge with its pins towards the fusion unit in the foot. Its pin edge is 8.05 um west of
+  the notch line over its full height. Its top 26 pins (the upper ``wd_in``, ``addr_in``, ``we_in``, ``ce_in`` and
+  ``clk``) lie above the notch line, and the channel in front of them keeps 4.8 um of rows (after the halo and the
+  core margin) for their drivers and about five hold buffers each. The CI check requires at least 5 um to the line.
+- Each macro has a 1.08 um halo in which rows are cut. The gap between G1/G2 and DET is exactly two halos, so no
+  row is left there, and IN and DET touch the core edge. No short row without taps is left beside a macro.
+- Each lower-left corner is on a multiple of 0.048 um in y, so every M4 pin lies on an M4 track, and the pin edge
+  is on the site grid in x.
+
+Pins
+~~~~
+
+======================================================================== ========================================
+Ports                                                                    Edge
+======================================================================== ========================================
+``s_axis_*``                                                             west, upper 60% of the edge
+``m_axis_*``                                                             east, below the notch
+``clk``                                                                  south, at x = 67.152 um under the lanes
+``apb_*``, ``pclk``, ``presetn``, ``rst_n``, ``scan_*``, ``test_mode``   south
+======================================================================== ========================================
+
+``place_pins`` chooses the order within each region from the cell positions after a first global placement, and
+again after scan stitching, so that each chain's ``scan_in`` and ``scan_out`` pins sit under its strip.
+
+Taps
+~~~~
+
+``tapcell`` puts ``TAPCELL_ASAP7_75t_L`` at both ends of every row segment and every 25 um in a checkerboard, which
+keeps every cell within the kit's 30 um. The row cutting above leaves no segment too short to receive taps.
+
+Power grid
+----------
+
+============ ========== ========== ========== ===============================================
+Layer        Width (um) Pitch (um) Direction  Use
+============ ========== ========== ========== ===============================================
+M1, M2       0.018      0.54       rows       rails on the cells' supply pins
+M5           0.12       5.4        vertical   as the kit's grid; crosses every macro
+M6           0.288      5.4        horizontal as the kit's grid
+M7           0.544      10.8       vertical   steps from M6 up to the mesh
+M8           1.6        10.8       horizontal mesh
+M9           1.6        10.8       vertical   mesh and the block's supply pins
+============ ========== ========== ========== ===============================================
+
+- The M5 straps cross each fakeram and connect to its M4 supply stripes through a macro grid of ``M4``-``M5`` vias.
+- The default via arrays above M6 break the kit's cut spacing, so the M6-M7 connection has ``-cut_pitch {0.34 0.08}``
+  and the M8-M9 connection ``-cut_pitch 0.114``.
+- The kit gives M8 and M9 no resistance. The flow sets them to the extraction rules' 8.4e-3 and 8.9e-3 with
+  ``set_layer_rc`` before any analysis.
+- The obstructions in the notch keep every strap out of it.
+- ``check_power_grid`` runs on VDD and VSS at the end of the grid stage and again after placement.
+
+Signals route on M2 to M7 (clocks on M4 to M7), stored in the database by ``set_routing_layers``. M1 carries only the
+cell pins and rails, and M8 and M9 carry only the grid.
+
+Constraints
+-----------
+
+``flow/constraints/narooma_vnf.sdc`` holds both modes, in ps and fF. Sign-off sets ``SIGNOFF_MODE``. Without it the
+file gives the functional mode with ``scan_en`` and ``test_mode`` free, which is what the flow times.
+
+===================== ========================== ========================= =====================================
+Mode                  ``clk``                    ``pclk``                  Case analysis
+===================== ========================== ========================= =====================================
+``func``              941 ps                     10,000 ps                 ``scan_en`` = 0, ``test_mode`` = 0
+``shift``             10,000 ps                  10,000 ps                 ``scan_en`` = 1, ``test_mode`` = 1
+flow                  941 ps                     10,000 ps                 none
+===================== ========================== ========================= =====================================
+
+- Uncertainty is 28 ps for setup and 8 ps for hold on both clocks. Cells and nets are derated by 5% early and late,
+  and the fakerams, whose Liberty is typical-only, by 10%.
+- Port budgets count from the mean clock arrival (``at_mean_arrival``), so the same file serves before and after
+  the clock tree. ``s_axis_*`` have 376 ps, ``m_axis_*`` 470 ps and ``apb_*`` 4,500 ps on ``pclk``, all with a
+  minimum of 0.
+- Every input is driven by ``BUFx4_ASAP7_75t_R``, a drive of 4 as the neighbouring blocks' boundary buffers would
+  be, and every output has 4 fF: the input of such a buffer (0.5 fF) and about 20 um of wire at 0.17 fF/um.
+- The scan ports take 30% of the ``clk`` period on ``clk``, except ``scan_in[15]`` and ``scan_out[15]``, which
+  belong to the ``pclk`` chain. ``scan_en`` and ``test_mode`` are timed on ``clk``.
+
+Exceptions
+~~~~~~~~~~
+
+Every exception has its reason in a comment right above it in the SDC.
+
+- ``pclk`` to ``clk``: ``set_max_delay -ignore_clock_latency 941`` and ``set_false_path -hold``. The paths are the
+  commit and clear requests into ``vnf_sync`` and the shadow and clear mask that the synchronized request qualifies.
+  The data is held while the request is high, and one ``clk`` period keeps it ahead of the two synchronizer stages.
+- ``clk`` to ``pclk``: the same pair, for the acknowledges, error flags, busy and configured, all levels into
+  ``vnf_sync``.
+- ``rst_n`` and ``presetn`` to register data pins: the same pair. The pins are asynchronous, and the paths go into
+  the first synchronizer stage and, through the ``test_mode`` bypass, into every reset register.
+- Case analysis on ``scan_en`` and ``test_mode``, which are static in each sign-off mode.
+- Flow only: ``set_false_path`` from ``scan_en`` and ``test_mode`` to the outputs. These paths exist only while the
+  test inputs are free, and none of them could meet a ``clk`` bound into a ``pclk`` output.
+
+There are no clock groups and no blanket false paths. ``rst_n`` and ``presetn`` have no input delay: the maximum
+delay alone times them, as sign-off expects of an asynchronous pin. ``check_setup`` therefore lists the two ports and
+the two first reset-synchronizer stages that only they reach, and the flow's own check accepts exactly those.
+
+Scan
+----
+
+``scan_swap`` in ``flow/scripts/scan.tcl`` replaces every ``DFFHQN`` by the ``SDFH`` of the same size and Vt, which has
+the same D, CLK and QN, and ties SE to ``scan_en``. odb cannot swap masters with different pin counts, so each flop is
+made again under its own name. Any other sequential cell stops the flow, since the kit has no scan twin for it and no
+scan flop has an asynchronous reset. ``SDFH`` has only QN, so every flop inverts the chain.
+
+``scan_stitch`` runs after global placement:
+
+- the clock of each flop is traced back through buffers and clock gates to ``clk`` or ``pclk``;
+- the ``pclk`` flops form chain 15 alone;
+- the ``clk`` flops are sorted by x into 15 strips of equal count, and each chain runs up the west half of its strip
+  and back down the east half, so it starts and ends at the south edge;
+- the first stage of every synchronizer (``*_sync.meta``) is followed at once by its second stage, so that it drives
+  nothing but that stage and never ends a chain;
+- the RTL's tie of ``scan_out`` to 0 (a tie cell and a buffer) is removed, and each ``scan_out`` takes the last QN of
+  its chain.
+
+The order of every chain is written to ``build/narooma_vnf/scan_chains.txt`` for the shift simulation.
+
+Bit slices
+----------
+
+``flow/scripts/slices.tcl`` places these registers before global placement, at fixed sites (placement status FIRM),
+and records each site in the database (properties ``slice_x``, ``slice_y`` and ``slice_group``):
+
+- the read register of each stack, one column just outside the macro's pin edge, bit N in the row of ``rd_out[N]``;
+- for each lane, the image and guide windows of every pass, the nine products and the three row sums, one column per
+  vector from west to east in that order, bit N of every vector in the same row, in tiers centred in the lane's
+  horizontal band (lane 0 at the top).
+
+The register names are matched by the table at the top of the script. A FIRM register can still be resized, so each
+keeps room for the widest scan flop; ``dont_touch`` would also hold its size, but then the resizer cannot buffer its
+nets. ``report_slices`` (``flow/scripts/slice_report.tcl``) gives the count of each group and the worst distance from
+the recorded site, and fails above 1 um. Global and detailed placement run it, and the later stages can source it.
+
+Placement
+---------
+
+Global placement runs once without the pins, then ``place_pins``, then timing-driven and routability-driven at a
+target density of 0.70. The cells fill 45% of the free area, so 0.70 keeps the datapath compact around the fixed
+slice columns, and the routability mode inflates cells where its congestion estimate asks for it. After scan
+stitching, ``repair_design``, ``repair_timing -setup`` and detailed placement follow, all at the slow corner with
+placement parasitics and ideal clocks.
+
+The flow alone sets a maximum fanout of 24, so that ``repair_design`` gives ``scan_en`` (about 9,000 SE pins) a
+buffer tree. Without it the net became a chain of 30 ``BUFx16f`` and reached the last SE pin after 2 ns. The SDC
+sets no fanout limit, so sign-off does not hold the clock tree to it.
+
+Checks
+------
+
+The global placement stage fails on a name in the SDC that matches nothing, on anything ``check_setup`` reports
+(an unconstrained endpoint, for one), on a macro that is not fixed, not R0 or MY, outside the core, off the M4
+tracks or overlapping another, on a supply pin off its net and on a disconnected grid.
+
+``scripts/check_floorplan.tcl`` (``make check-floorplan``) reads the placed database, the first floorplan and
+``flow/outline.tcl``:
+
+- utilization at the floorplan 53% over the L, within 1 point, which covers small RTL changes after the freeze
+  and no more: a larger change means the outline no longer fits the design and has to be looked at;
+- outline as in ``flow/outline.tcl``, W/H = 1.6 and the notch at 0.35 W and 0.45 H, within 0.5% for the rounding to
+  rows and sites;
+- nothing in the notch: no cell, row, pin, wire or grid shape, and the blockage and the nine obstructions present;
+- every pin on its edge, ``clk`` under the lanes, no pin on the notch edges;
+- IN and DET in MY, G1 and G2 in R0, and DET at least 5 um west of the notch line;
+- 16 chains traced from ``scan_in`` to ``scan_out``, holding every scan flop once, chain 15 alone on ``pclk``, none
+  ending on a first synchronizer stage;
+- signal routing up to M7, and no signal shape on M8 or M9.
