@@ -89,14 +89,21 @@ utilization:
 
 SIGNOFF_CONFIG := signoff/narooma_vnf.toml
 
-.PHONY: test model-test signoff-ci early-signoff signoff layout-image
+.PHONY: test model-test sram-model-test signoff-ci early-signoff layout-image
 
 # The CI entry point: model tests, bench, coverage and mutants, the flow through
 # global placement, the early sign-off on the placed database and the floorplan check.
-test: model-test signoff-ci ci-flow early-signoff check-floorplan
+test: model-test sram-model-test signoff-ci ci-flow early-signoff check-floorplan
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
+
+# The project's own fakeram models against the three properties the stacks rely on
+sram-model-test:
+	mkdir -p build/sram-model
+	iverilog -g2012 -o build/sram-model/tb.vvp tb/fakeram_model_tb.sv sim/fakeram_256x128.v sim/fakeram_256x64.v
+	vvp -n build/sram-model/tb.vvp | tee build/sram-model/tb.log
+	grep -qx '1 passed, 0 failed' build/sram-model/tb.log
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci

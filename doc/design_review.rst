@@ -38,9 +38,9 @@ R8      note      The size ceiling of 100,000 cells lets synthesis       No chan
                                                                          and placed counts.
 R9      note      The throughput goal has 0.07% margin. One idle slot    The sequencer accepts a beat in every slot in which    Bench run ``workload``, ``FIGURE mpixel_per_s``.
                   in about 1,500 cycles fails it.                        one is offered.
-S1      high      A ``pclk`` reset while a commit waits for a stripe     The commit request is reset first and the shadow two   Bench run ``reset_handshake``.
-                  tail drops the request and resets the shadow on the    ``pclk`` cycles later, and the pixel domain drops a
-                  same edge. The pixel domain still sees the request     waiting request when its synchronized level falls.
+S1      high      A ``pclk`` reset while a commit waits for a stripe     The commit request is reset first and the shadow two   Bench run ``reset_handshake``: ``presetn`` at 24
+                  tail drops the request and resets the shadow on the    ``pclk`` cycles later, and the pixel domain drops a    points around the end of the tail wait, the next
+                  same edge. The pixel domain still sees the request     waiting request when its synchronized level falls.     stripe exact with the old or the committed table.
                   for two cycles and can copy a default or mixed shadow
                   into the idle bank, which is then swapped in with
                   ``config_lost`` clear.
