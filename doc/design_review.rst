@@ -8,10 +8,10 @@ or says that it does not exist yet.
 ======= ========= ====================================================== ====================================================== ==================================================
 Finding Severity  Failing case                                           Fix                                                    Covered by
 ======= ========= ====================================================== ====================================================== ==================================================
-R1      high      The platform's fakeram model ORs a write into the      The stacks' reliance on the macro is written down      M``make sram-model-test`` (overwrite, old data on
-                  stored word. Column 10 of IN written with Y = 0x155    (whole-word write, old data on a read of the address   rread-during-write, X after ``ce_in`` low) passes,
-                  and then 0x2AA reads 0x3FF, and a stack that starts    being written, unknown ``rd_out`` after ``ce_in``      Band fails on the platform's model. Every bench run
-                  unknown stays unknown wherever a written bit is 0.     low). ``sim/`` holds our own model with exactly these  Bon RTL. Bench on netlists: not run yet.
+R1      high      The platform's fakeram model ORs a write into the      The stacks' reliance on the macro is written down      ``make sram-model-test`` (overwrite, old data on
+                  stored word. Column 10 of IN written with Y = 0x155    (whole-word write, old data on a read of the address   read-during-write, X after ``ce_in`` low) passes,
+                  and then 0x2AA reads 0x3FF, and a stack that starts    being written, unknown ``rd_out`` after ``ce_in``      and fails on the platform's model. Every bench run
+                  unknown stays unknown wherever a written bit is 0.     low). ``sim/`` holds our own model with exactly these  on RTL. Bench on netlists: not run yet.
                                                                          properties, and sign-off names it as the macro model.
 R2      high      A commit copied only at an accepted start of frame     Two configuration banks. A request fills the idle      Bench runs ``commit`` and ``workload``.
                   hangs software that polls ``pending`` before it        bank at once and is acknowledged. The banks swap at
@@ -45,3 +45,4 @@ S1      high      A ``pclk`` reset while a commit waits for a stripe     The com
                   into the idle bank, which is then swapped in with
                   ``config_lost`` clear.
 ======= ========= ====================================================== ====================================================== ==================================================
+
