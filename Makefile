@@ -116,3 +116,24 @@ layout-image:
 	DB=$(CHECK_DB) BOXES=$(BUILD)/instance_boxes.txt $(OPENROAD) scripts/instance_boxes.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_image.py $(BUILD)/instance_boxes.txt doc/layout.png \
 	  $$(sed -n 's/^set notch_\(x\|y\) //p' $(OUTLINE) | head -2) $$(sed -n 's/^set die_\(width\|height\) //p' $(OUTLINE) | head -2)
+
+# ==============================================================================
+# OWN NETLIST CHECKS
+# ==============================================================================
+# Both write the netlist of the latest database (6_final.odb, else 6_place.odb)
+# and simulate it in Icarus with the kit's cell models, read in place.
+
+SCAN_SIM_DIR ?= $(BUILD)/scan_sim
+XSIM_DIR     ?= $(BUILD)/xsim
+
+.PHONY: scan-sim xsim own-checks
+
+# Shift through all 16 chains against the order in scan_chains.txt
+scan-sim:
+	python3 scripts/scan_sim.py --build $(BUILD) --out $(SCAN_SIM_DIR)
+
+# Four-state run through both resets: no control output unknown afterwards
+xsim:
+	python3 scripts/xsim.py --build $(BUILD) --out $(XSIM_DIR)
+
+own-checks: scan-sim xsim

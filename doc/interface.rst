@@ -182,6 +182,7 @@ Reset          Clears                                                           
 ============== ==================================================================================== ====================
 
 - During ``clk``-domain reset ``s_axis_tready`` and ``m_axis_tvalid`` are low, and output beats in flight are lost.
+  ``m_axis_tready`` and ``s_axis_tvalid`` are ignored then, so backpressure during a reset has no effect.
   Both fall within two ``clk`` cycles of ``rst_n`` falling. The first beat may be accepted in the first slot after the
   synchronized reset ends, and the engine then waits for a start of frame.
 - During ``pclk``-domain reset ``apb_pready`` is low, so no APB access completes. It falls within two ``pclk`` cycles

@@ -122,10 +122,26 @@ Each event also carries the configuration bank that was active when its stripe s
 Latency
 ~~~~~~~
 
-Output (r-4, c-4) leaves four rows and four columns after its own input beat, plus the pipeline. With a 3-cycle slot the
-four columns take 12 cycles. Each pass takes about 13 cycles (the lane's evaluation, up to a slot to meet its phase and
-one slot for the stack), the fusion about 12 and the rescaler and FIFO about 10, so we expect about 75 cycles against the
-specification's 120. The workload run measures it (``FIGURE latency_over_rows_cycles``).
+Output (r-4, c-4) leaves four rows and four columns after its own input beat, plus the pipeline. The table gives the
+schedule of one event with ``LANES`` = 2, in cycles after the beat is accepted. A lane takes 12 cycles from evaluation
+to result and the fusion unit 17.
+
+====================== ====================================
+Stage                  Cycles after the accepted beat
+====================== ====================================
+IN stack               read 1, capture 2, write 3
+pass 1                 load 3, evaluate 4, result 16
+G1 stack               read 15, write 17
+pass 2                 evaluate 18, result 30
+G2 stack               read 29, write 31
+pass 3                 evaluate 32, result 44
+DET stack              read 43, write 45
+fusion                 load 45, result 62
+output beat            about 73
+====================== ====================================
+
+Each pass costs 14 cycles, the lane's 12 and the stack's read and place in the slot. With the four columns (12
+cycles) the workload run measures 85 cycles beyond four stripe rows, against the specification's 120.
 
 Memories
 --------
