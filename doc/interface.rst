@@ -172,14 +172,15 @@ Resets
 
 Each reset is synchronized in its own domain and clears the control state of that domain alone.
 
-============== ==================================================================================== ====================
-Reset          Clears                                                                                Minimum length
-============== ==================================================================================== ====================
-``rst_n``      input framing, pipeline valid bits, output FIFO and credits, both configuration banks     48 ``clk`` cycles
-               (to the defaults), error flags, commit acknowledge                                     and 4 ``pclk`` cycles
-``presetn``    shadow registers (to the defaults), commit request and ``pending``, ``config_lost``,     4 ``pclk`` cycles
-               status clear request
-============== ==================================================================================== ====================
+=============== ================================================================== =========================
+Reset           Clears                                                             Minimum length
+=============== ================================================================== =========================
+``rst_n``       input framing, pipeline valid bits, output FIFO and credits, both  48 ``clk`` cycles and
+                configuration banks (to the defaults), error flags, commit         4 ``pclk`` cycles
+                acknowledge
+``presetn``     shadow registers (to the defaults), commit request and             4 ``pclk`` cycles
+                ``pending``, ``config_lost``, status clear request
+=============== ================================================================== =========================
 
 - During ``clk``-domain reset ``s_axis_tready`` and ``m_axis_tvalid`` are low, and output beats in flight are lost.
   ``m_axis_tready`` and ``s_axis_tvalid`` are ignored then, so backpressure during a reset has no effect.
