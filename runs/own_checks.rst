@@ -1,0 +1,31 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on an input made wrong on purpose, to show that it fails. The bad
+inputs were made in scratch copies and are not committed.
+
+======================== ====================================================== ==========================================
+Check                    Bad input                                              What it printed
+======================== ====================================================== ==========================================
+``make check-floorplan`` placed database with DET moved to 3 um from the        exit 1, the notch objects, the DET setback
+                         notch line, a buffer in the notch and a signal wire    and the M8 shape listed
+                         on M8 there
+``make check-floorplan`` outline file with a wrong notch height                 exit 1 on utilization, notch height,
+                                                                                objects in the notch and the keep-out
+``make check-floorplan`` no database                                            exit 1
+``make ci-flow``         the SDC without the ``m_axis`` output delays           fails on 25 unconstrained endpoints
+``make sram-model-test`` the platform's fakeram models in place of ``sim/``     ``FAIL read during write returns the old
+                                                                                word``, ``0 passed, 1 failed``
+``make scan-sim``        netlist copy with one SI input of chain 7 cut          ``ERROR chain 7: chain ends at _05084_
+                                                                                without reaching scan_out[7] after 299
+                                                                                flops``, ``SCAN SIM FAIL: 101 errors``
+``make scan-sim``        netlist copy with SI inputs of chains 3 and 4 swapped  ``ERROR chain 4: scan_out known (1) after
+                                                                                273 cycles, before its length 573``
+``make scan-sim``        netlist copy with one flop of chain 5 moved to         ``ERROR chain 5: cycle 576 scan_out 1,
+                         ``pclk``                                               expected 0``, ``SCAN SIM FAIL: 7 errors``
+``make xsim``            netlist copy with the reset of the sequencer's slot    ``ERROR 48.461 ns clk edge: s_axis_tready
+                         phase counter tied inactive                            x``, ``XSIM FAIL: 800 errors``
+======================== ====================================================== ==========================================
+
+On the placed database of commit b8c69e1 ``make scan-sim`` passed all 16 chains in 150 s and ``make xsim`` passed in
+38 s (800 ``clk`` and 76 ``pclk`` cycles, 8 output beats). Not tried: a ``clk`` flop placed inside the ``pclk`` chain.
