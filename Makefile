@@ -69,6 +69,67 @@ place: global-place
 	  flow/scripts/slice_report.tcl scripts/measure.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) flow/scripts/place.tcl
 
+# Clock tree, global route and detailed route, then the final database, its DEF,
+# netlist and SPEF, the per-corner timing and the GDS. Each stage repairs with
+# the slow and fast corners loaded and reports in build/narooma_vnf/N_STAGE.rpt.
+BACKEND  := $(COMMON) flow/scripts/checks.tcl flow/scripts/slice_report.tcl scripts/measure.tcl
+REPAIR   := flow/scripts/timing_report.tcl flow/scripts/repair.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: cts global-route route final gds handoff
+
+cts: place
+	$(STAGE) --name 7_cts --output $(BUILD)/7_cts.odb \
+	  --inputs $(BUILD)/6_place.odb $(BACKEND) $(REPAIR) $(SDC) flow/scripts/cts.tcl \
+	  -- env $(FLOW_ENV) $(OPENROAD) flow/scripts/cts.tcl
+
+global-route: cts
+	$(STAGE) --name 8_grt --output $(BUILD)/8_grt.odb \
+	  --inputs $(BUILD)/7_cts.odb $(BACKEND) $(REPAIR) $(SDC) flow/scripts/grt.tcl \
+	  -- env $(FLOW_ENV) $(OPENROAD) flow/scripts/grt.tcl
+
+route: global-route
+	$(STAGE) --name 9_route --output $(BUILD)/9_route.odb \
+	  --inputs $(BUILD)/8_grt.odb $(BACKEND) flow/scripts/route.tcl \
+	  -- env $(FLOW_ENV) $(OPENROAD) flow/scripts/route.tcl
+
+# The final database under the name sign-off reads, then timing at each corner
+# from its SPEF, one corner a session
+final: route
+	$(STAGE) --name 6_final --output $(BUILD)/6_final.odb \
+	  --inputs $(BUILD)/9_route.odb $(BACKEND) $(SDC) flow/scripts/final.tcl flow/scripts/final_timing.tcl \
+	  flow/scripts/timing_report.tcl \
+	  -- sh -c 'env $(FLOW_ENV) $(OPENROAD) flow/scripts/final.tcl && \
+	  for run in func:slow func:fast func:typical shift:fast; do \
+	    env $(FLOW_ENV) SIGNOFF_MODE=$${run%%:*} CORNER=$${run##*:} $(OPENROAD) flow/scripts/final_timing.tcl || exit 1; \
+	  done'
+
+# KLayout streams the DEF with the cells' GDS. The generated .lyt names its LEF
+# files relative to the DEF's folder, so it is written there; from anywhere
+# else the GDS loses its vias with only a warning. The fakerams have no layout.
+gds: final
+	$(STAGE) --name 6_gds --output $(BUILD)/6_final.gds \
+	  --inputs $(BUILD)/6_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) \
+	  -- sh -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) && \
+	  GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=narooma_vnf -rd in_def=$(BUILD)/6_final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd out_file=$(BUILD)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py'
+
+# Hand-off views: GDS, abstract LEF, netlist, SDC of each mode, Liberty of
+# each corner (one session each) and the SPEF, which serves every corner
+handoff: gds
+	mkdir -p $(BUILD)/handoff
+	cp $(BUILD)/6_final.gds $(BUILD)/handoff/narooma_vnf.gds
+	cp $(BUILD)/6_final.spef $(BUILD)/handoff/narooma_vnf.spef
+	for mode in func shift; do env $(FLOW_ENV) SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/handoff.tcl || exit 1; done
+	for corner in slow fast typical; do env $(FLOW_ENV) CORNER=$$corner $(OPENROAD) flow/scripts/timing_model.tcl || exit 1; done
+	ls -l $(BUILD)/handoff
+
 # Through global placement. The stage fails on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply.
 ci-flow: global-place
@@ -110,6 +171,30 @@ signoff-ci:
 
 early-signoff: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DB) -j 8 --out build/signoff/early
+
+# The project's own checks on the final layout: floorplan and scan targets,
+# bit slices, clock slew at the slow and typical corners, and the cell figures
+# (utilization, SLVT share). The scan shift and four-state simulations join
+# OWN_CHECKS when they exist.
+FINAL_DB   := $(BUILD)/6_final.odb
+OWN_CHECKS ?= final-checks
+
+final-checks:
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB)
+	DB=$(FINAL_DB) REPORT=$(BUILD)/6_final.slices $(OPENROAD) scripts/check_slices.tcl
+	for corner in slow typical; do \
+	  DB=$(FINAL_DB) SPEF=$(BUILD)/6_final.spef CORNER=$$corner $(FLOW_ENV) $(OPENROAD) scripts/clock_slew.tcl || exit 1; \
+	done
+	DB=$(FINAL_DB) $(FLOW_ENV) $(OPENROAD) scripts/utilization.tcl
+
+# Builds everything from synthesis to GDS (only what changed, so a clean
+# checkout builds it all), runs the own checks and the whole sign-off, and
+# fails when either fails.
+signoff: gds
+	status=0; \
+	$(MAKE) --no-print-directory $(OWN_CHECKS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || status=1; \
+	exit $$status
 
 # The committed picture of the placed block (doc/layout.png)
 layout-image:

@@ -93,6 +93,12 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   # the reset bypass), and in a sign-off mode each input is a constant. They
   # have no timing, and into pclk outputs no clk bound could be met.
   set_false_path -from $test_controls -to [all_outputs]
+  # Once the tree is built, their input delay into the pclk domain counts from
+  # the mean arrival of clk, which the clk to pclk bound does not subtract as
+  # it ignores clock latency. The sign-off modes have no such path.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_false_path -from $test_controls -to [get_clocks pclk]
+  }
 }
 
 # RESETS

@@ -1,0 +1,62 @@
+# REPAIR WITH PROPAGATED CLOCKS
+# Setup at the slow corner, then hold at both corners with a margin. The hold
+# margin covers the few picoseconds that the block loses in flat timing at the
+# top and the change from estimated to extracted parasitics. A setup margin
+# covers what legalization and the incremental route take back.
+set hold_margin 10
+
+proc repair_clocked {{setup_margin 0}} {
+  global hold_margin
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# CLOCK TREE CELLS
+# Buffers, inverters and clock gates from the clock ports down to the sinks.
+proc clock_tree_cells {block} {
+  set cells {}
+  set nets [lmap port {clk pclk} {[$block findBTerm $port] getNet}]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|ICG|CKINV)} [[$inst getMaster] getName]]} continue
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+# Legalizes new and resized cells around a tree that stays where it is. A
+# bit-slice register is FIRM and may have grown over a tree cell beside it, so
+# such a tree cell is left free to move.
+proc legalize_around_tree {block} {
+  set firm {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      dict lappend firm [[$inst getBBox] yMin] [$inst getBBox]
+    }
+  }
+  set tree {}
+  foreach inst [clock_tree_cells $block] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set clear 1
+    foreach other [expr {[dict exists $firm [$box yMin]] ? [dict get $firm [$box yMin]] : {}}] {
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]} { set clear 0 }
+    }
+    if {$clear} { lappend tree $inst }
+  }
+  foreach inst $tree { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $tree { $inst setPlacementStatus PLACED }
+}

@@ -1,0 +1,46 @@
+source flow/scripts/platform.tcl
+source flow/scripts/checks.tcl
+source flow/scripts/slice_report.tcl
+source scripts/measure.tcl
+source $::env(OUTLINE)
+
+read_db $build/8_grt.odb
+set block [ord::get_db_block]
+
+# FILL
+# Every row is filled before detailed routing, decap cells included, so that
+# the router sees their M1 shapes.
+set fill_cells {}
+foreach vt $vt_tags {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/9_route.drc -output_maze $build/9_route.maze -verbose 1
+set markers [detailed_route_num_drvs]
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so the check only confirms that.
+check_antennas -report_file $build/9_route.antenna
+
+# CHECKS
+check_macros $block
+check_supplies $block
+
+# REPORT
+set report [open $build/9_route.rpt w]
+puts $report "router markers $markers"
+report_cell_figures $block $report
+close $report
+puts [exec cat $build/9_route.rpt]
+report_slices $block $build/9_route.slices
+
+write_db $build/9_route.odb
+if {$markers > 0} {
+  error "route: the detailed router leaves $markers markers, see $build/9_route.drc"
+}
