@@ -2,17 +2,17 @@ Runs
 ====
 
 One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) with 5% derates and the specification's
-uncertainty. Before the clock tree the clocks are ideal and the parasitics are estimated from placement. Area is the
-standard-cell area without taps, macros and fill.
+uncertainty. Before the clock tree the clocks are ideal and the parasitics are estimated from placement; after it the
+clocks are propagated. Hold is the worst at FF. Area is the standard-cell area without taps, macros and fill.
 
-=== ============ ============ =================== ========== ============ ======= ========= ===== =========== ========================
-Run Commit       Stage        Cells               WNS (ps)   TNS (ps)     Hold    Overflow  DRC   Area (um2)  Record
-=== ============ ============ =================== ========== ============ ======= ========= ===== =========== ========================
-1   16f1e3c      synthesis    53,926 (LANES = 2)  n/a        n/a          n/a     n/a       n/a   7,063.8     Trial synthesis
-1   16f1e3c      synthesis    70,505 (LANES = 3)  n/a        n/a          n/a     n/a       n/a   9,213.1     Trial synthesis
-2   16f1e3c      global place 53,926 synthesized  -1,189.9   -2,908,129   not run n/a       n/a   7,789.5     First placement
-3   16f1e3c      detailed     53,786              -1.2       -1.6         not run n/a       n/a   7,791.0     First placement
-    (+ fanout)   place
-4   13e8cf1      detailed     53,741              -3.5       -20.2        not run n/a       n/a   7,787.6     First placement
-                 place
-=== ============ ============ =================== ========== ============ ======= ========= ===== =========== ========================
+=== ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================
+Run Commit   Stage          Cells       WNS (ps)   TNS (ps)     Hold     Overflow DRC   Area (um2)  Record
+=== ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================
+1   16f1e3c  synthesis      53,926      n/a        n/a          n/a      n/a      n/a   7,063.8     Trial synthesis (LANES = 2)
+1   16f1e3c  synthesis      70,505      n/a        n/a          n/a      n/a      n/a   9,213.1     Trial synthesis (LANES = 3)
+2   16f1e3c  global place   53,926      -1,189.9   -2,908,129   not run  n/a      n/a   7,789.5     First placement
+3   16f1e3c  placed         53,786      -1.2       -1.6         not run  n/a      n/a   7,791.0     First placement (fanout 24)
+4   13e8cf1  placed         53,741      -3.5       -20.2        not run  n/a      n/a   7,787.6     First placement
+5   8a9b71c  clock tree     61,250      -0.7       -0.7         +7.7     n/a      n/a   8,522.2     Clock tree and global route
+6   8a9b71c  global route   61,529      -13.4      -164.7       +6.9     0        n/a   8,546.9     Clock tree and global route
+=== ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================
