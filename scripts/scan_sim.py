@@ -235,7 +235,7 @@ def main():
     lengths = [chains[chain]["length"] for chain in range(CHAINS)]
     table.write_text("".join(f"{value:08x}\n" for value in lengths + [inversions[chain] for chain in range(CHAINS)]))
     files = simulation_files(netlist, folder, check)
-    lines = icarus(ROOT / "tests/cases/netlist/scan_sim_tb.sv", "scan_sim_tb", files, folder,
+    lines = icarus(ROOT / "tb/scan_sim_tb.sv", "scan_sim_tb", files, folder,
                    [f"+chains={table}"], check)
     for line in lines:
         if line.startswith(("chain", "ERROR", "SCAN SIM")):

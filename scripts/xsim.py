@@ -31,7 +31,7 @@ def main():
         netlist = write_netlist(database, folder.resolve(), arguments.threads, check)
 
     files = simulation_files(netlist, folder, check)
-    lines = icarus(ROOT / "tests/cases/netlist/xsim_tb.sv", "xsim_tb", files, folder, [], check)
+    lines = icarus(ROOT / "tb/xsim_tb.sv", "xsim_tb", files, folder, [], check)
     for line in lines:
         if not line.startswith(("VCD", "/")):
             print(line)
