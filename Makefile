@@ -193,7 +193,7 @@ final-checks:
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory $(OWN_CHECKS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
 	exit $$status
 
 # The committed picture of the placed block (doc/layout.png)

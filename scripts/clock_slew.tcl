@@ -43,7 +43,7 @@ set worst 0.0
 set worst_pin ""
 set over 0
 foreach name $pins {
-  set slew [sta::time_sta_ui [get_property [get_pins $name] slew_max]]
+  set slew [get_property [get_pins $name] slew_max]
   if {$slew > $worst} {
     set worst $slew
     set worst_pin $name

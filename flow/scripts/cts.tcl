@@ -21,6 +21,15 @@ set_max_fanout $flow_max_fanout [current_design]
 # and M5 (19 ohm/um) is the layer it mostly takes.
 set_wire_rc -clock -layer M5
 
+# TIES AND PORT BUFFERS
+# Synthesis left one TIELO for all 95 constant inputs (unused fakeram data bits
+# among them), with a slew of 2.9 ns, so each load gets a tie cell of its own.
+# Every input and output port gets a buffer, as sign-off asks, and the clock
+# ports get theirs below.
+set tie_cell [lindex [get_lib_cells TIELOx1_ASAP7_75t_L] 0]
+repair_tie_fanout -separation 2 [get_name [get_property $tie_cell library]]/TIELOx1_ASAP7_75t_L/L
+buffer_ports -inputs -outputs
+
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well
 # before the registers. Their pins leave the clk net here and are hung on the
@@ -56,32 +65,113 @@ foreach clock {clk pclk} {
     -buffer_name ${clock}_pin_buffer -net_name ${clock}_trunk
 }
 
+# Driver of a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 # MACROS ON THE REGISTER TREE
-# Each macro takes the ungated leaf whose driver is nearest its clock pin, so
-# that it is clocked with the registers around it.
+# Each macro gets a leaf buffer of its own beside its clock pin, a copy of the
+# ungated leaf buffer nearest the pin and driven from the same net, so that it
+# sits at the depth of the registers and adds no load to their leaf.
 set leaves {}
 foreach inst $ungated {
-  set net [[$inst findITerm CLK] getNet]
-  if {$net ni $leaves} { lappend leaves $net }
+  set leaf [driver_of [[$inst findITerm CLK] getNet]]
+  if {$leaf ni $leaves} { lappend leaves $leaf }
 }
+set macro_leaves {}
 foreach iterm $macro_pins {
   set box [$iterm getBBox]
   set best ""
-  foreach net $leaves {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      lassign [[$driver getInst] getLocation] x y
-      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-      if {$best eq "" || $distance < $nearest} {
-        set best $net
-        set nearest $distance
-      }
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $leaf
+      set nearest $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock tree: [[$iterm getInst] getName]/clk on %s, driver %.1f um away" [$best getName] \
+  set macro [$iterm getInst]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_[llength $macro_leaves]]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_macro_[llength $macro_leaves]]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend macro_leaves $iterm
+  puts [format "clock tree: %s/clk on a copy of %s, %.1f um away" [$macro getName] [$best getName] \
     [expr {$nearest / double($dbu)}]]
 }
+
+# LONG CLOCK WIRES
+# The 209 ungated registers are spread over the whole die, so their tree has
+# trunk wires of up to 100 um. Wires over 50 um are buffered. Buffering every
+# wire over 35 um met the slew too, but added 80 ps of latency in the trunk.
+repair_clock_nets -max_wire_length 50
+
+# LONG LEAVES
+# Some registers of a gate lie on both sides of a macro (lane 0's divider
+# spans G2 and DET), and their leaf nets reach 55 um with a slew near 75 ps at
+# the slow corner. Such a leaf is split in two halves along its longer side,
+# and one half gets a copy of the leaf buffer, driven from the same net, so
+# that both halves stay at the same depth. Every leaf buffer then moves to the
+# middle of its registers, so that the single wire into it is the long one.
+proc centre_leaf {leaf} {
+  set sinks [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $leaf setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+}
+
+set split_span [expr {round(40 * $dbu)}]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf [driver_of $net]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+  if {[llength $sinks] < 4} continue
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $split_span} continue
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}}} $axis] $sinks]
+  set half [lrange $ordered [expr {[llength $ordered] / 2}] end]
+  set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$split_count]
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  set branch [odb::dbNet_create $block clknet_split_$split_count]
+  $branch setSigType CLOCK
+  [$copy findITerm Y] connect $branch
+  foreach iterm $half {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $copy setPlacementStatus PLACED
+  centre_leaf $copy
+  incr split_count
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf [driver_of $net]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  if {[llength [lmap iterm [$net getITerms] {expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}}]]} {
+    centre_leaf $leaf
+  }
+}
+puts "clock tree: $split_count long leaves split"
 
 # CLOCK GATES BESIDE THEIR TREES
 # An ICGx1 cannot drive a wire, so each gate moves next to the buffer that
@@ -99,17 +189,10 @@ detailed_placement
 # BRANCH BALANCE
 # The builder balances the gated branches against each other only to some
 # 70 ps at the slow corner. A branch is a clock gate, or a leaf buffer of the
-# ungated tree. Each branch whose registers' mean arrival lies below the
-# latest branch gets as many buffers ahead of it as fit in the gap, counting
-# 18 ps for a BUFx2 (16 to 22 ps at the slow corner) so that no branch passes
-# the latest, and the gaps are measured again after each round.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
+# ungated tree or of a macro. Each branch whose sinks' mean arrival lies below
+# the latest branch gets as many buffers ahead of it as fit in the gap,
+# counting 18 ps for a BUFx2 (16 to 22 ps at the slow corner) so that no
+# branch passes the latest, and the gaps are measured again after each round.
 proc branch_entry {clock_pin} {
   set leaf [driver_of [$clock_pin getNet]]
   set inst $leaf
@@ -133,6 +216,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
       set entry [branch_entry [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]]
       dict lappend branches $entry [sta::time_sta_ui [dict get $corners slow]]
     }
+    if {$clock eq "clk"} {
+      foreach iterm $macro_pins {
+        set vertex [lindex [[get_pins "[[$iterm getInst] getName]/clk"] vertices] 0]
+        set time [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
+        dict lappend branches [branch_entry $iterm] [sta::time_sta_ui $time]
+      }
+    }
     set means [dict map {entry times} $branches {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     dict for {entry mean} $means {
@@ -141,7 +231,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       for {set step 0} {$step < int(($latest - $mean) / $balance_step)} {incr step} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list "[$inst getName]/[[$entry getMTerm] getName]"] \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name clock_balance_$balance_count -net_name clock_balance_$balance_count
+          -buffer_name clkbuf_balance_$balance_count -net_name clknet_balance_$balance_count
         incr balance_count
         incr inserted
       }

@@ -1,15 +1,21 @@
 # REPAIR WITH PROPAGATED CLOCKS
 # Setup at the slow corner, then hold at both corners with a margin. The hold
 # margin covers the few picoseconds that the block loses in flat timing at the
-# top and the change from estimated to extracted parasitics. A setup margin
-# covers what legalization and the incremental route take back.
-set hold_margin 10
+# top and the change from global route to extracted parasitics, up to 12 ps on
+# the first routed runs. The fakeram inputs (50 ps of hold in their Liberty)
+# moved most, so their clock pins take 10 ps more hold uncertainty while the
+# hold repair runs.
+set hold_margin 12
+set macro_hold_extra 10
 
 proc repair_clocked {{setup_margin 0}} {
-  global hold_margin
+  global hold_margin macro_hold_extra
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  set macro_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == clk"]
+  set_clock_uncertainty -hold [expr {8 + $macro_hold_extra}] $macro_clocks
   repair_timing -hold -hold_margin $hold_margin
+  unset_clock_uncertainty -hold $macro_clocks
 }
 
 # CLOCK TREE CELLS
