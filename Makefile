@@ -79,11 +79,12 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: cts global-route route final gds handoff
+.PHONY: cts global-route route final gds handoff bump-sources
 
 cts: place
 	$(STAGE) --name 7_cts --output $(BUILD)/7_cts.odb \
-	  --inputs $(BUILD)/6_place.odb $(BACKEND) $(REPAIR) $(SDC) flow/scripts/cts.tcl \
+	  --inputs $(BUILD)/6_place.odb $(BACKEND) $(REPAIR) $(SDC) flow/scripts/cts.tcl flow/scripts/scan.tcl \
+	  flow/scripts/scan_order.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) flow/scripts/cts.tcl
 
 global-route: cts
@@ -129,6 +130,11 @@ handoff: gds
 	for mode in func shift; do env $(FLOW_ENV) SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/handoff.tcl || exit 1; done
 	for corner in slow fast typical; do env $(FLOW_ENV) CORNER=$$corner $(OPENROAD) flow/scripts/timing_model.tcl || exit 1; done
 	ls -l $(BUILD)/handoff
+
+# The IR-drop feed points at the assumed bump sites, written from the grid's
+# M9 straps into the sign-off configuration (committed)
+bump-sources: floorplan
+	DB=$(BUILD)/3_pdn.odb OUTLINE=$(OUTLINE) OUTPUT=signoff/narooma_vnf.power.toml $(OPENROAD) scripts/bump_sources.tcl
 
 # Through global placement. The stage fails on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply.

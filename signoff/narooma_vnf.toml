@@ -1,4 +1,4 @@
-include = "signoff/narooma_vnf.limits.toml"
+include = ["signoff/narooma_vnf.limits.toml", "signoff/narooma_vnf.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -72,3 +72,40 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.meta"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset_sync.meta"]
+modes = ["func"]
+reason = "presetn is asserted asynchronously and released through the two-stage reset synchronizer of pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.commit_req", "u_apb_regs.commit_ack", "u_apb_regs.clear_req", "u_apb_regs.clear_ack"]
+reason = "four-phase commit and status-clear handshakes, each a single register level into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.configured", "u_apb_regs.busy_level", "u_apb_regs.error_flags"]
+reason = "status levels from clk registers into two-stage synchronizers on pclk; each bit is independent and sticky or slow"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.g_shadow_range[*].range_word", "u_apb_regs.shadow_shift"]
+to = ["u_apb_regs.range_table", "u_apb_regs.g_bank[*].bank_shift"]
+reason = "shadow range table and shift, frozen from the commit request until its acknowledge; the bank's clock gate opens only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.clear_mask"]
+to = ["u_apb_regs.error_flags"]
+reason = "clear mask, written with the clear request and held until its acknowledge; it is selected only while the synchronized request is new"
