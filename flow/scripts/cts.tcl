@@ -3,6 +3,8 @@ source flow/scripts/checks.tcl
 source flow/scripts/slice_report.tcl
 source flow/scripts/timing_report.tcl
 source flow/scripts/repair.tcl
+source flow/scripts/scan.tcl
+source flow/scripts/scan_order.tcl
 source scripts/measure.tcl
 source $::env(OUTLINE)
 
@@ -242,6 +244,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {!$inserted} break
 }
 detailed_placement
+
+# SCAN ORDER
+# Before hold repair, so that the chains take buffers only where they change
+# leaf. The chain list for the scan shift simulation is written again.
+scan_order_by_leaf $block $scan_chains $scan_first_stages $build/scan_chains.txt
 
 # TIMING AFTER THE TREE
 # The port budgets count from the registers' mean arrival, so the constraints
