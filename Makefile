@@ -79,7 +79,7 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: cts global-route route final gds handoff bump-sources
+.PHONY: cts global-route route eco final gds handoff bump-sources
 
 cts: place
 	$(STAGE) --name 7_cts --output $(BUILD)/7_cts.odb \
@@ -97,11 +97,20 @@ route: global-route
 	  --inputs $(BUILD)/8_grt.odb $(BACKEND) flow/scripts/route.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) flow/scripts/route.tcl
 
+# The last violations are repaired on the routed database: hold and setup on
+# its own extraction, and the nets that the router left markers on
+eco: route
+	$(STAGE) --name 10_eco --output $(BUILD)/10_eco.odb \
+	  --inputs $(BUILD)/9_route.odb $(BACKEND) $(SDC) flow/scripts/eco.tcl flow/scripts/extract.tcl \
+	  flow/scripts/timing_report.tcl \
+	  -- sh -c 'env $(FLOW_ENV) DB=$(BUILD)/9_route.odb SPEF=$(BUILD)/10_eco_start.spef $(OPENROAD) flow/scripts/extract.tcl && \
+	  env $(FLOW_ENV) $(OPENROAD) flow/scripts/eco.tcl'
+
 # The final database under the name sign-off reads, then timing at each corner
 # from its SPEF, one corner a session
-final: route
+final: eco
 	$(STAGE) --name 6_final --output $(BUILD)/6_final.odb \
-	  --inputs $(BUILD)/9_route.odb $(BACKEND) $(SDC) flow/scripts/final.tcl flow/scripts/final_timing.tcl \
+	  --inputs $(BUILD)/10_eco.odb $(BACKEND) $(SDC) flow/scripts/final.tcl flow/scripts/final_timing.tcl \
 	  flow/scripts/timing_report.tcl \
 	  -- sh -c 'env $(FLOW_ENV) $(OPENROAD) flow/scripts/final.tcl && \
 	  for run in func:slow func:fast func:typical shift:fast; do \
@@ -179,7 +188,7 @@ early-signoff: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DB) -j 8 --out build/signoff/early
 
 # The project's own checks on the final layout: floorplan and scan targets,
-# bit slices, clock slew at the slow and typical corners, and the cell figures
+# bit slices, clock slew in both modes at every corner, and the cell figures
 # (utilization, SLVT share). The scan shift and four-state simulations join
 # OWN_CHECKS when they exist.
 FINAL_DB   := $(BUILD)/6_final.odb
@@ -188,9 +197,10 @@ OWN_CHECKS ?= final-checks
 final-checks:
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB)
 	DB=$(FINAL_DB) REPORT=$(BUILD)/6_final.slices $(OPENROAD) scripts/check_slices.tcl
-	for corner in slow typical; do \
-	  DB=$(FINAL_DB) SPEF=$(BUILD)/6_final.spef CORNER=$$corner $(FLOW_ENV) $(OPENROAD) scripts/clock_slew.tcl || exit 1; \
-	done
+	for mode in func shift; do for corner in slow typical fast; do \
+	  DB=$(FINAL_DB) SPEF=$(BUILD)/6_final.spef CORNER=$$corner SIGNOFF_MODE=$$mode $(FLOW_ENV) \
+	    $(OPENROAD) scripts/clock_slew.tcl || exit 1; \
+	done; done
 	DB=$(FINAL_DB) $(FLOW_ENV) $(OPENROAD) scripts/utilization.tcl
 
 # Builds everything from synthesis to GDS (only what changed, so a clean

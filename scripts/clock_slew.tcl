@@ -5,6 +5,7 @@ source flow/scripts/platform.tcl
 set limit_ps 60.0
 
 set corner $::env(CORNER)
+set mode $::env(SIGNOFF_MODE)
 read_db $::env(DB)
 source $platform_dir/liberty_suppressions.tcl
 define_corners $corner
@@ -50,8 +51,8 @@ foreach name $pins {
   }
   if {$slew > $limit_ps} { incr over }
 }
-puts [format "clock slew at %s: worst %.1f ps at %s, %d of %d tree pins over %.0f ps" \
-  $corner $worst $worst_pin $over [llength $pins] $limit_ps]
+puts [format "clock slew in %s at %s: worst %.1f ps at %s, %d of %d tree pins over %.0f ps" \
+  $mode $corner $worst $worst_pin $over [llength $pins] $limit_ps]
 if {$over} {
-  error "clock_slew: $over clock tree pins over $limit_ps ps at $corner"
+  error "clock_slew: $over clock tree pins over $limit_ps ps in $mode at $corner"
 }

@@ -4,7 +4,7 @@ source flow/scripts/slice_report.tcl
 source scripts/measure.tcl
 source $::env(OUTLINE)
 
-read_db $build/9_route.odb
+read_db $build/10_eco.odb
 set block [ord::get_db_block]
 global_connect
 
