@@ -25,7 +25,15 @@ Check                    Bad input                                              
                          ``pclk``                                               expected 0``, ``SCAN SIM FAIL: 7 errors``
 ``make xsim``            netlist copy with the reset of the sequencer's slot    ``ERROR 48.461 ns clk edge: s_axis_tready
                          phase counter tied inactive                            x``, ``XSIM FAIL: 800 errors``
+``clock_slew.tcl``       routed database with the ``BUFx12`` leaf of 24 lane   ``24 of 12533 tree pins over 60 ps``,
+                         registers swapped for ``HB1xp67``, first routed run    worst 159.7 ps, exit 1
+``check_slices.tcl``     routed database with one window register moved by    ``report_slices: 2.160 um exceeds 1.0 um``,
+                         2.16 um, first routed run                              exit 1
 ======================== ====================================================== ==========================================
 
 On the placed database of commit b8c69e1 ``make scan-sim`` passed all 16 chains in 150 s and ``make xsim`` passed in
 38 s (800 ``clk`` and 76 ``pclk`` cycles, 8 output beats). Not tried: a ``clk`` flop placed inside the ``pclk`` chain.
+
+The first try of the clock slew check on a bad input passed: it walked the tree only through buffers, inverters and
+clock gates, so the pins behind the ``HB1xp67`` were never read. It now walks through every cell that is not a
+register or a macro, and fails as listed. Both runs used the first routed database of ``runs/first_signoff.rst``.

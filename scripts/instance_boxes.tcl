@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   set group other
   if {[$master isBlock]} {
     set group macro
-  } elseif {[string match TAPCELL* [$master getName]] || [$master getType] eq "CORE_WELLTAP"} {
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   } else {
     foreach entry [lrange $groups 1 end] {
