@@ -25,9 +25,9 @@ Check                    Bad input                                              
                          ``pclk``                                               expected 0``, ``SCAN SIM FAIL: 7 errors``
 ``make xsim``            netlist copy with the reset of the sequencer's slot    ``ERROR 48.461 ns clk edge: s_axis_tready
                          phase counter tied inactive                            x``, ``XSIM FAIL: 800 errors``
-``clock_slew.tcl``       routed database with the ``BUFx12`` leaf of 24 lane   ``24 of 12533 tree pins over 60 ps``,
+``clock_slew.tcl``       routed database with the ``BUFx12`` leaf of 24 lane    ``24 of 12533 tree pins over 60 ps``,
                          registers swapped for ``HB1xp67``, first routed run    worst 159.7 ps, exit 1
-``check_slices.tcl``     routed database with one window register moved by    ``report_slices: 2.160 um exceeds 1.0 um``,
+``check_slices.tcl``     routed database with one window register moved by      ``report_slices: 2.160 um exceeds 1.0 um``,
                          2.16 um, first routed run                              exit 1
 ======================== ====================================================== ==========================================
 
