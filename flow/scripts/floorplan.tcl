@@ -63,15 +63,20 @@ proc snap {value pitch} {
 # pins keep a channel for their drivers and hold buffers.
 set west_channel 20.0
 set det_setback 8.0
+
+# G1's rd_out[0] lies 48 nm above its lower edge. Stood on G2, the router's
+# access to it broke the M4 spacing to G2's obstruction on every routed run,
+# so the two macros stand ten M4 pitches apart.
+set stack_gap 0.48
 set macro_width 16.72
 set tall 84.0
 set short 42.0
-set stack_y [expr {min($die_height / 2 - $short / 2 - 9.1, $die_height - $m - 2 * $short)}]
+set stack_y [expr {min($die_height / 2 - $short / 2 - 9.1, $die_height - $m - 2 * $short - $stack_gap)}]
 set det_x [expr {$notch_x - $det_setback - $macro_width}]
 set stack_x [expr {$det_x - 2 * $macro_halo - $macro_width}]
 set location [dict create \
   in  [list [expr {$m + $west_channel}] [expr {$die_height - $m - $tall}]] \
-  g1  [list $stack_x [expr {$stack_y + $short}]] \
+  g1  [list $stack_x [expr {$stack_y + $short + $stack_gap}]] \
   g2  [list $stack_x $stack_y] \
   det [list $det_x $m]]
 foreach {role master pattern orientation} $macro_table {

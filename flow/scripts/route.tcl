@@ -21,7 +21,10 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/9_route.drc -output_maze $build/9_route.maze -verbose 1
+# The first two routed runs were down to one marker after four iterations and
+# then spent 40 minutes on it to the router's 64th. The stage stops at the
+# 20th and leaves what remains to the ECO stage, which routes those nets again.
+detailed_route -output_drc $build/9_route.drc -output_maze $build/9_route.maze -verbose 1 -droute_end_iter 20
 set markers [detailed_route_num_drvs]
 
 # ANTENNAS
