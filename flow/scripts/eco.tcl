@@ -24,6 +24,28 @@ set report [open $build/10_eco.rpt w]
 puts $report "routed (extracted parasitics)"
 report_timing_figures $block $report
 
+# NOTHING TO REPAIR
+# With hold met with its margin, setup met and no router marker, the routed
+# database goes on unchanged, since every incremental route takes as long as
+# the router's first iterations on the whole block.
+set hold_margin 3
+set markers_before 0
+if {[file exists $build/9_route.drc]} {
+  set drc [open $build/9_route.drc]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type:*" $line]} { incr markers_before }
+  }
+  close $drc
+}
+if {[sta::worst_slack -min] >= $hold_margin && [sta::worst_slack -max] >= 0 && $markers_before == 0} {
+  puts $report "\nnothing to repair: the routed database is written unchanged"
+  close $report
+  puts [exec cat $build/10_eco.rpt]
+  report_slices $block $build/10_eco.slices
+  write_db $build/10_eco.odb
+  exit
+}
+
 # START POINT
 # Every cell keeps its master and place unless the repair changes it.
 set start {}
@@ -34,7 +56,6 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Hold keeps a small margin for the few picoseconds that the block loses in
 # flat timing at the top. Setup is repaired only where it fails.
-set hold_margin 3
 global_route -start_incremental
 remove_fillers
 if {[sta::worst_slack -max] < 0} {
@@ -73,7 +94,7 @@ foreach inst [$block getInsts] {
   }
 }
 set marker_nets 0
-set drc [open $build/9_route.drc]
+set drc [open [expr {[file exists $build/9_route.drc] ? "$build/9_route.drc" : "/dev/null"}]]
 foreach line [split [read $drc] \n] {
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
     set net [$block findNet [string map {\\ {}} $name]]
@@ -115,7 +136,7 @@ proc destroy_wires {net} {
 set stopped {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/10_eco.drc -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $build/10_eco.drc -verbose 1 -droute_end_iter 20} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} break
   if {$attempt == 8 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
