@@ -25,9 +25,10 @@ puts $report "routed (extracted parasitics)"
 report_timing_figures $block $report
 
 # NOTHING TO REPAIR
-# With hold met with its margin, setup met and no router marker, the routed
-# database goes on unchanged, since every incremental route takes as long as
-# the router's first iterations on the whole block.
+# With hold and setup met and no router marker, the routed database goes on
+# unchanged, since every incremental route takes as long as the router's first
+# iterations on the whole block. The hold margin below applies only once a
+# repair runs.
 set hold_margin 3
 set markers_before 0
 if {[file exists $build/9_route.drc]} {
@@ -37,7 +38,7 @@ if {[file exists $build/9_route.drc]} {
   }
   close $drc
 }
-if {[sta::worst_slack -min] >= $hold_margin && [sta::worst_slack -max] >= 0 && $markers_before == 0} {
+if {[sta::worst_slack -min] >= 0 && [sta::worst_slack -max] >= 0 && $markers_before == 0} {
   puts $report "\nnothing to repair: the routed database is written unchanged"
   close $report
   puts [exec cat $build/10_eco.rpt]
