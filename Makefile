@@ -165,7 +165,8 @@ utilization:
 
 SIGNOFF_CONFIG := signoff/narooma_vnf.toml
 
-.PHONY: test model-test sram-model-test signoff-ci early-signoff layout-image
+.PHONY: test model-test sram-model-test signoff-ci early-signoff layout-image final-checks final-floorplan \
+  final-slices final-clock-slew final-utilization
 
 # The CI entry point: model tests, bench, coverage and mutants, the flow through
 # global placement, the early sign-off on the placed database and the floorplan check.
@@ -189,18 +190,28 @@ early-signoff: ci-flow
 
 # The project's own checks on the final layout: floorplan and scan targets,
 # bit slices, clock slew in both modes at every corner, and the cell figures
-# (utilization, SLVT share). The scan shift and four-state simulations join
-# OWN_CHECKS when they exist.
+# (utilization, SLVT share), then the scan shift and four-state simulations of
+# the final netlist. Every one runs even when another fails.
 FINAL_DB   := $(BUILD)/6_final.odb
-OWN_CHECKS ?= final-checks
+OWN_CHECKS ?= final-checks scan-sim xsim
 
-final-checks:
+final-checks: final-floorplan final-slices final-clock-slew final-utilization
+
+final-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB)
+
+final-slices:
 	DB=$(FINAL_DB) REPORT=$(BUILD)/6_final.slices $(OPENROAD) scripts/check_slices.tcl
+
+final-clock-slew:
+	status=0; \
 	for mode in func shift; do for corner in slow typical fast; do \
 	  DB=$(FINAL_DB) SPEF=$(BUILD)/6_final.spef CORNER=$$corner SIGNOFF_MODE=$$mode $(FLOW_ENV) \
-	    $(OPENROAD) scripts/clock_slew.tcl || exit 1; \
-	done; done
+	    $(OPENROAD) scripts/clock_slew.tcl || status=1; \
+	done; done; \
+	exit $$status
+
+final-utilization:
 	DB=$(FINAL_DB) $(FLOW_ENV) $(OPENROAD) scripts/utilization.tcl
 
 # Builds everything from synthesis to GDS (only what changed, so a clean
@@ -208,7 +219,7 @@ final-checks:
 # fails when either fails.
 signoff: gds
 	status=0; \
-	$(MAKE) --no-print-directory $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
 	exit $$status
 

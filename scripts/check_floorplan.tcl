@@ -36,7 +36,7 @@ proc wire_points {net} {
   for {set id 0} {$id < [$wire length]} {incr id} {
     set data [$wire getData $id]
     switch [expr {[$wire getOpcode $id] & 31}] {
-      0 - 14 { set layer [dict get $layer_names $data] }
+      0 { set layer [dict get $layer_names $data] }
       4 { set x $data; lappend points [list $layer $x $y] }
       5 { set y $data; lappend points [list $layer $x $y] }
       7 { set layer [dict get $block_via_tops $data] }
