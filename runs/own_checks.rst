@@ -29,6 +29,8 @@ Check                    Bad input                                              
                          registers swapped for ``HB1xp67``, first routed run    worst 159.7 ps, exit 1
 ``check_slices.tcl``     routed database with one window register moved by      ``report_slices: 2.160 um exceeds 1.0 um``,
                          2.16 um, first routed run                              exit 1
+``make final-floorplan`` routed database with the SI pin of one chain 2 flop    ``FAIL chain 2 does not reach scan_out[2]``,
+                         moved onto chain 3's ``scan_in`` net                   ``FAIL chain 3 does not reach``, exit 1
 ======================== ====================================================== ==========================================
 
 On the placed database of commit b8c69e1 ``make scan-sim`` passed all 16 chains in 150 s and ``make xsim`` passed in
@@ -37,3 +39,8 @@ On the placed database of commit b8c69e1 ``make scan-sim`` passed all 16 chains 
 The first try of the clock slew check on a bad input passed: it walked the tree only through buffers, inverters and
 clock gates, so the pins behind the ``HB1xp67`` were never read. It now walks through every cell that is not a
 register or a macro, and fails as listed. Both runs used the first routed database of ``runs/first_signoff.rst``.
+
+On the routed database of commit a014574 the floorplan check first failed on good input: it took the wire
+encoding's virtual-wire opcode for a layer, and it traced the chains only from SI to QN, while the routed chains
+pass through port and hold buffers. It now walks through buffers and inverters between links and fails when a link
+reaches more than one SI pin. The bad-input row above was run on that database.

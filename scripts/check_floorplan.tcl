@@ -196,7 +196,26 @@ if {$setback < $det_setback_min} {
 }
 
 # SCAN CHAINS
-# Each chain is traced from scan_in through SI and QN to scan_out.
+# Each chain is traced from scan_in through SI and QN to scan_out. Port,
+# hold and repair buffers and inverters between two links are walked through.
+proc scan_reach {net} {
+  set nets [list $net]
+  set inputs {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend inputs $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $nets} { lappend nets $output }
+      }
+    }
+  }
+  return [list $nets $inputs]
+}
+
 set traced {}
 set chain_count 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -204,11 +223,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set roots {}
   set length 0
   set last ""
+  set branched 0
   while 1 {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-    }
+    lassign [scan_reach $net] reached next
+    if {[llength $next] > 1} { set branched 1 }
+    set next [lindex $next 0]
     if {$next eq "" || [dict exists $traced $next]} break
     dict set traced $next $chain
     dict set roots [scan_clock_root [[$next findITerm CLK] getNet]] 1
@@ -218,8 +237,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set out [$block findBTerm "scan_out\[$chain\]"]
   set expected [expr {$chain == $scan_pclk_chain ? "pclk" : "clk"}]
-  if {$length == 0 || [$out getNet] ne $net} {
+  if {$length == 0 || [$out getNet] ni $reached} {
     fail "chain $chain does not reach scan_out\[$chain\] ($length flops)"
+  } elseif {$branched} {
+    fail "chain $chain branches to more than one SI pin"
   } elseif {[dict keys $roots] ne [list $expected]} {
     fail "chain $chain mixes or misses clocks: [dict keys $roots], plan $expected"
   } elseif {[string match $scan_first_stages [$last getName]]} {
