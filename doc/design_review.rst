@@ -11,8 +11,8 @@ Finding Severity  Failing case                                           Fix    
 R1      high      The platform's fakeram model ORs a write into the      The stacks' reliance on the macro is written down      ``make sram-model-test`` (overwrite, old data on
                   stored word. Column 10 of IN written with Y = 0x155    (whole-word write, old data on a read of the address   read-during-write, X after ``ce_in`` low) passes,
                   and then 0x2AA reads 0x3FF, and a stack that starts    being written, unknown ``rd_out`` after ``ce_in``      and fails on the platform's model. Every bench run
-                  unknown stays unknown wherever a written bit is 0.     low). ``sim/`` holds our own model with exactly these  on RTL. Bench on netlists: not run yet.
-                                                                         properties, and sign-off names it as the macro model.
+                  unknown stays unknown wherever a written bit is 0.     low). ``sim/`` holds our own model with exactly these  on RTL, and sign-off's gatesim on the routed
+                                                                         properties, and sign-off names it as the macro model.  netlist (runs/first_signoff.rst).
 R2      high      A commit copied only at an accepted start of frame     Two configuration banks. A request fills the idle      Bench runs ``commit`` and ``workload``.
                   hangs software that polls ``pending`` before it        bank at once and is acknowledged. The banks swap at
                   starts the stream, and back-to-back stripes filtered   the next accepted start of frame, every event
@@ -31,8 +31,8 @@ R6      medium    0.15 um2 a cell underestimated the area: 12,000 scan   The out
                   flops at 0.3645 um2 alone fill 58% of that budget, so  scan-swapped netlist.
                   the first floorplan would start near 58%.
 R7      medium    DET's top 30 pins lie above the foot. With its pin     DET stands at least 5 um west of the notch line over   Floorplan check in CI (setback). Global route at
-                  edge on the notch line they could neither be reached   its full height.                                       DET: not run yet.
-                  nor given hold buffers.
+                  edge on the notch line they could neither be reached   its full height.                                       DET without overflow, and detailed route with no
+                  nor given hold buffers.                                                                                       marker at DET (runs/scan_order_and_eco.rst).
 R8      note      The size ceiling of 100,000 cells lets synthesis       No change. ``LANES`` is set to the value nearer         Trial-synthesis run record.
                   reach 150,000 cells unnoticed.                         50,000 cells, and the README reports the synthesized
                                                                          and placed counts.

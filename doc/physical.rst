@@ -15,11 +15,19 @@ Stage                   Script                             Work
 ``4_slices.odb``        ``slices.tcl``                     bit-slice registers placed and fixed
 ``5_global_place.odb``  ``global_place.tcl``               timing-driven global placement, scan stitching, checks
 ``6_place.odb``         ``place.tcl``                      ``repair_design``, ``repair_timing``, detailed placement
+``7_cts.odb``           ``cts.tcl``                        clock trees, branch balance, repair at both corners
+``8_grt.odb``           ``grt.tcl``                        global route, repair with its parasitics
+``9_route.odb``         ``route.tcl``                      fill, detailed route, antenna check
+``10_eco.odb``          ``eco.tcl``                        hold and setup repair on the extracted block, rerouting
+``6_final.odb``         ``final.tcl``                      DEF, netlist, SPEF, timing at each corner
+``6_final.gds``         KLayout ``def2stream.py``          GDS of the final DEF with the cells' layouts
 ======================= ================================== ==========================================================
 
 ``make synth``, ``make floorplan`` (through the grid), ``make place`` and ``make ci-flow`` (through global placement)
 run the stages. ``make synth LANES=3`` writes the three-lane trial to ``build/narooma_vnf_lanes3/``.
-``make check-floorplan`` holds the placed database to the floorplan and scan targets.
+``make check-floorplan`` holds the placed database to the floorplan and scan targets. ``make cts``,
+``make global-route``, ``make route``, ``make final`` and ``make gds`` run the later stages, ``make handoff`` writes the
+views for integration and ``make signoff`` builds everything and runs sign-off with the project's own checks.
 
 Synthesis
 ---------
@@ -80,7 +88,7 @@ Stack   Macro             Place Lower left (um)              Reason
 ======= ================= ===== ============================ ======================================================
 IN      fakeram_256x128   MY    22.160, 47.760               pins face the lanes, top on the core edge, ``rd_out``
                                                              centred near mid-height between the two lanes
-G1      fakeram_256x64    R0    95.472, 78.816               pins face the lanes, above G2
+G1      fakeram_256x64    R0    95.472, 79.296               pins face the lanes, 0.48 um above G2
 G2      fakeram_256x64    R0    95.472, 36.816               the ``rd_out`` pins of G1 and G2 straddle mid-height
 DET     fakeram_256x128   MY    114.338, 2.160               back to back with G1/G2, pins face the foot
 ======= ================= ===== ============================ ======================================================
@@ -93,6 +101,9 @@ DET     fakeram_256x128   MY    114.338, 2.160               back to back with G
   core margin) for their drivers and about five hold buffers each. The CI check requires at least 5 um to the line.
 - Each macro has a 1.08 um halo in which rows are cut. The gap between G1/G2 and DET is exactly two halos, so no
   row is left there, and IN and DET touch the core edge. No short row without taps is left beside a macro.
+- G1 stands 0.48 um (ten M4 pitches) above G2. Its ``rd_out[0]`` lies 48 nm above its lower edge, and with G1
+  standing on G2 the router's access to that pin broke the M4 spacing to G2's obstruction on both routed runs
+  (runs/scan_order_and_eco.rst).
 - Each lower-left corner is on a multiple of 0.048 um in y, so every M4 pin lies on an M4 track, and the pin edge
   is on the site grid in x.
 
@@ -235,6 +246,157 @@ placement parasitics and ideal clocks.
 The flow alone sets a maximum fanout of 24, so that ``repair_design`` gives ``scan_en`` (about 9,000 SE pins) a
 buffer tree. Without it the net became a chain of 30 ``BUFx16f`` and reached the last SE pin after 2 ns. The SDC
 sets no fanout limit, so sign-off does not hold the clock tree to it.
+
+Clock tree
+----------
+
+``flow/scripts/cts.tcl`` builds the trees for ``clk`` and ``pclk`` from the placed database. ``clk`` enters on M5 at
+the south edge under the lanes. A ``BUFx16f`` next to each clock pin drives the trunk to the root of the H-tree, which
+TritonCTS builds from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` with its root in the middle of the sinks, so the port's
+``BUFx4`` driver sees only a short wire. The clock wires are estimated as M5 (``set_wire_rc -clock``), since the tree
+routes on M4 to M7 and M5 has 19 ohm/um against the platform's 51.
+
+- The 149 clock gates are sinks of the top tree, each with its own tree below it. An ``ICGx1`` cannot drive a wire, so
+  each gate moves next to the buffer that roots the tree behind it, and the leaf above it takes the wire instead.
+- The fakeram clock pins leave ``clk`` before the tree is built. Left to the tree builder, the macros get a tree of
+  their own that clocks them well before the registers. Afterwards each macro gets a copy of the ungated leaf buffer
+  nearest its pin, driven from the same net, so that it sits at the registers' depth.
+- Trunk wires over 50 um are buffered (``repair_clock_nets``). A leaf net whose registers spread over more than
+  40 um (lane 0's divider lies on both sides of G2 and DET) is split in two halves along its longer side, the second
+  half gets a copy of the leaf buffer, and every leaf buffer moves to the middle of its registers.
+- Dummy loads are off, since the tree builder takes them from the fast corner's Liberty and stops (CTS-0118).
+
+Before the tree, the stage gives each constant input a tie cell of its own (synthesis left one ``TIELOx1`` for 95
+loads across the die, with a slew of 2.9 ns) and every port but the clocks a buffer, as sign-off asks.
+
+The tree builder leaves the branches about 70 ps apart at the slow corner. A branch is a clock gate, or a leaf buffer
+of the ungated tree or of a macro. Each branch whose sinks' mean arrival lies below the latest branch gets one
+``BUFx2`` ahead of it for every 18 ps of the gap, and the gaps are measured again after each round. On the run of
+commit a014574 the four rounds added 440 buffers (369, 29, 20 and 22), and the registers' clock arrivals then spread
+over 50 ps at SS and 34 ps at FF. Most of that spread lies inside the branches, which the balance does not touch.
+
+The chains are stitched before the tree exists, so on the first routed run 5,794 of their 8,765 links joined flops on
+different leaves of the tree, many behind different clock gates, with up to 30 ps of skew at FF. A direct QN to SI
+link has about 13 ps of hold slack at FF between flops of one leaf, so every link across leaves took a string of hold
+buffers: 3,086 of the 6,529 hold buffers ended on an SI pin. ``scan_order_by_leaf`` (``flow/scripts/scan_order.tcl``)
+therefore runs after the tree and before any repair. Each chain keeps its flops but visits them leaf by leaf, the
+leaves in the order of their flops' mean place on the old chain and the flops of one leaf in their old order, and a
+first synchronizer stage keeps its second stage right behind it. On the same database this left 1,451 links across
+leaves. The chain list in ``scan_chains.txt`` is written again.
+
+Once the tree is built, ``::clock_tree_built`` is set and the constraints are read again, so that the port budgets
+count from the registers' mean arrival. The flow only then adds a false path from ``scan_en`` and ``test_mode`` to
+the ``pclk`` domain: their input delay then holds the latency of ``clk``, which the ``clk`` to ``pclk`` bound does
+not subtract, and neither input is free in a sign-off mode. Repair runs with the slow and the fast corner loaded:
+``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` with a margin of 12 ps, since extraction took
+up to 12 ps of hold slack from the global route's estimate on the first routed runs. The fakeram inputs take 10 ps
+more, because they moved most. Legalization then keeps
+the tree cells in place, apart from one that a resized bit-slice register has grown over.
+
+The slew at every pin of the tree stays under 60 ps at the slow corner (``scripts/clock_slew.tcl``), which the
+sign-off limit of 60 ps at the typical corner needs.
+
+Routing
+-------
+
+``flow/scripts/grt.tcl`` routes globally on M2 to M7 (clocks on M4 to M7) and stops when any overflow is left. At a
+flat layer adjustment of 0.25 the block used 30% of M2, 22% of M3, 17% of M4 and under 13% above, so the lower
+layers, crowded with pin access, keep more of their tracks for the detailed router:
+
+====== ===========
+Layer  Adjustment
+====== ===========
+M2     0.50
+M3     0.35
+M4     0.25
+M5-M7  0.15
+====== ===========
+
+Repair then runs again with the global route's parasitics and a setup margin of 10 ps, because legalization and the
+incremental route took back 12 ps on the first run. ``flow/scripts/route.tcl`` fills every row with the filler and
+decap cells of all three flavours before detailed routing, so that the router sees the decaps' M1, and then routes.
+The router stops at its 20th iteration, because both earlier routes were down to one marker after four iterations
+and then spent some 40 minutes on it. What it leaves goes to the ECO stage.
+The router's markers are reported and fail sign-off's routing check. The kit has no antenna rules, so
+``check_antennas`` only confirms that.
+
+``flow/scripts/final.tcl`` writes ``6_final.odb``, its DEF and netlist before extraction, which drops the router's
+patches, and then the SPEF. The kit has one set of extraction rules, so one SPEF serves every corner.
+``flow/scripts/final_timing.tcl`` times each corner in a session of its own from that SPEF. KLayout streams the DEF
+with the cells' GDS and the platform's layer map. The generated ``klayout.lyt`` names its LEF files relative to the
+DEF's folder, so it is written there, since a DEF streamed from elsewhere loses its vias with only a warning. The
+fakerams have no layout and stay empty cells.
+
+ECO
+---
+
+``flow/scripts/eco.tcl`` repairs what the route leaves, on the routed database, before the final views are written.
+The routed block is first extracted in a session of its own (``flow/scripts/extract.tcl``), because extraction drops
+the router's patches from the database in memory. The ECO session reads that SPEF at the slow and the fast corner.
+When hold meets a margin of 3 ps, setup is met and the router left no marker, it writes the routed database on
+unchanged, since even a small incremental route takes as long as the router's first iterations on the whole block.
+Otherwise it repairs setup where it fails and hold with that margin, and places the new and resized cells with every other
+cell locked. Every signal net on a new, resized or moved cell loses its wires, and so does every net that the router
+left a marker on. An incremental global route and a detailed route of at most 20 iterations then route them again, filler goes
+back into the rows, and the stage extracts once more to report the timing after the change. A pin far from any
+change can stop that route without an access point (DRT-1231), so that pin's net loses its wires and the route starts
+again, and on a second stop at the same pin so do the nets around it. It writes ``10_eco.odb``, which
+``final.tcl`` reads.
+
+Results
+~~~~~~~
+
+The recorded sign-off run is the layout of commit a014574 (``runs/scan_order_and_eco.rst``). Figures through a
+fakeram rest on its typical-only view and are estimates.
+
+============================ ================================ ==================================================
+Figure                       Value                            Source
+============================ ================================ ==================================================
+cells                        59,987 placed, 3,519 taps        ``9_route.rpt``
+utilization over the L       55.83% (56.28% with taps)        ``make final-utilization``
+SLVT share                   10.8%                            same
+setup at SS                  +12.6 ps func, +429.7 ps shift   sign-off, slack
+hold at SS / TT / FF         +20.0 / +12.3 / +2.7 ps          sign-off, slack
+clk latency and skew at SS   383 ps mean, 46 ps               sign-off, clocks
+clock slew                   51.3 ps at SS, 41.7 ps at TT     ``make final-clock-slew``
+signal wire                  294 mm, 573,146 vias, none on M1 sign-off, routing
+router markers               1 (M4 spacing, G1 on G2)         sign-off, routing
+static IR drop               1.61% (11.2 mV)                  sign-off, ir
+power                        55.2 mW (fakerams 28.0 mW)       sign-off, power
+============================ ================================ ==================================================
+
+Hand-off
+--------
+
+``make handoff`` writes these views to ``build/narooma_vnf/handoff/``:
+
+=========================== ==================================================================================
+File                        Content
+=========================== ==================================================================================
+``narooma_vnf.gds``         the final layout, fakerams as empty cells
+``narooma_vnf.lef``         abstract (``write_abstract_lef -bloat_occupied_layers``)
+``narooma_vnf.v``           final netlist without taps, filler and decap cells
+``narooma_vnf_func.sdc``    functional constraints, port budgets resolved against the built tree
+``narooma_vnf_shift.sdc``   scan shift constraints, resolved the same way
+``narooma_vnf_slow.lib``    timing model at SS, 0.63 V, 100 C
+``narooma_vnf_fast.lib``    timing model at FF
+``narooma_vnf_typical.lib`` timing model at TT
+``narooma_vnf.spef``        extracted parasitics, the same at every corner
+=========================== ==================================================================================
+
+Each timing model is written in a session with its corner alone, because with several corners loaded the fast view
+takes the slow clock-to-output. The functional constraints are read without the inputs' driving cell, which the model
+would otherwise count into every arc. Every figure through a fakeram rests on its typical-only Liberty and is an
+estimate.
+
+Sign-off
+--------
+
+``make signoff`` builds every stage that is out of date (all of them from a clean checkout), runs the project's own
+checks on the final layout and the whole sign-off (``signoff run signoff/narooma_vnf.toml``), and fails when either
+fails. The own checks (``OWN_CHECKS``, by default ``final-checks``) are the floorplan check on ``6_final.odb``, the
+bit-slice report, the clock slew at the slow and typical corners and the cell figures with utilization and SLVT
+share. The scan shift and four-state simulations join ``OWN_CHECKS``.
 
 Checks
 ------

@@ -234,3 +234,10 @@ The pixel domain copies the shadow in the first cycle in which the synchronized 
 for it yet, and the idle bank serves no stripe tail. It then raises the acknowledge. It drops a waiting request when
 the synchronized level falls. A bank serves a tail for 100 cycles after the swap that retired it, which exceeds the
 longest path from an accepted beat to its last range-table use.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 262d8a2, the last commit that changed ``rtl/`` or ``sim/``. Any later change to it needs a
+reason from a report, a review or a failing test, and the commit names that reason. The outline in
+``flow/outline.tcl`` is fixed from the same point and does not grow.

@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) with 5% derates and the specification's
 uncertainty. Before the clock tree the clocks are ideal and the parasitics are estimated from placement; after it the
-clocks are propagated. Hold is the worst at FF. Area is the standard-cell area without taps, macros and fill.
+clocks are propagated. Routed rows use extracted parasitics, from the ECO stage's extraction or from sign-off as the
+stage column says. Hold is the worst at FF. Area is the standard-cell area without taps, macros and fill.
 
 === ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================
 Run Commit   Stage          Cells       WNS (ps)   TNS (ps)     Hold     Overflow DRC   Area (um2)  Record
@@ -15,4 +16,9 @@ Run Commit   Stage          Cells       WNS (ps)   TNS (ps)     Hold     Overflo
 4   13e8cf1  placed         53,741      -3.5       -20.2        not run  n/a      n/a   7,787.6     First placement
 5   8a9b71c  clock tree     61,250      -0.7       -0.7         +7.7     n/a      n/a   8,522.2     Clock tree and global route
 6   8a9b71c  global route   61,529      -13.4      -164.7       +6.9     0        n/a   8,546.9     Clock tree and global route
+7   4073883  sign-off       61,597      +15.3      0            -2.3     0        1     8,557.2     First whole sign-off run
+8   a014574  clock tree     59,715      -0.5       -0.5         +8.6     n/a      n/a   8,412.5     Scan order and ECO
+8   a014574  global route   59,987      -5.2       -5.2         +10.6    0        n/a   8,442.2     Scan order and ECO
+8   a014574  routed         59,987      +12.6      0            +1.7     0        1     8,442.2     Scan order and ECO
+8   a014574  sign-off       59,987      +12.6      0            +2.7     0        1     8,442.2     Scan order and ECO
 === ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================

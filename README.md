@@ -5,71 +5,90 @@ YCbCr stream and of a co-sited NIR stream into base and detail with a three-pass
 two detail layers by their local variances and rescales the chroma by the change in luma. It is one flat ASAP7 hard
 macro, `narooma_vnf`, on an L-shaped outline with four single-port SRAM macros, clocked at 1.0625 GHz (0.941 ns).
 
-![Placed block](doc/layout.png)
+![Routed block](doc/layout.png)
 
-The placed block (commit 13e8cf1): the IN stack on the west, the two filter lanes (dark and light blue) between it and
-the G1 and G2 stacks, DET facing east into the foot, where the fusion unit (green) and the chroma rescaler with its
-output FIFO (orange) sit. Red marks the stacks' read registers in their bit-slice columns, purple the APB register
-file and grey the remaining logic. The hatched corner is the ISP statistics block's notch.
+The routed block (commit a014574, the recorded sign-off run): the IN stack on the west, the two filter lanes (dark and
+light blue) between it and the G1 and G2 stacks, DET facing east into the foot, where the fusion unit (green) and the
+chroma rescaler with its output FIFO (orange) sit. Red marks the stacks' read registers in their bit-slice columns,
+purple the APB register file and grey the rest, clock and hold buffers among it. The hatched corner is the ISP
+statistics block's notch.
 
 ## Targets and results
 
-The design is **not signed off**: it has been placed, given its clock trees and globally routed, but detailed routing is
-not yet clean and no whole `signoff` run exists. Figures before the clock tree are at SS with ideal clocks and placement
-parasitics; after it they use propagated clocks and global-route parasitics.
+The design is **not signed off**. The whole `signoff run` of the routed block of commit a014574, in both modes at SS,
+TT and FF, ended `SIGNOFF FAIL` with 26 checks passed and one failed: routing, on one router marker between G1's
+lowest read pin and G2, which stood under it. Commit 80f031d stands G1 0.48 um above G2; that layout has not finished
+its sign-off run. The own checks on the same layout all pass. The figures below come from that run
+(`runs/signoff.csv`) unless the last column says otherwise.
 
 | Target (specification) | Goal | Measured | Where from |
 |---|---|---|---|
-| Function | bit-exact against the NumPy model | 11 bench runs pass bit-exact on RTL | `signoff --only lock,design,bench,coverage,mutants`, commit 40cc32d |
-| Throughput | at least 354 Mpixel/s | 354.29 Mpixel/s | same run, `bench_mpixel_per_s` |
-| Latency beyond four stripe rows | at most 120 cycles | 85 cycles | same run, `bench_latency_over_rows_cycles` |
-| Coverage | 90% of lines and branches | passed | same run |
-| Mutants | 26 of 30, 14 of 20 in control | passed, one survivor | same run |
-| Setup at SS, 0.941 ns, 28 ps uncertainty, 5% OCV | WNS >= 0 at sign-off; about -47 ps at placement | -3.5 ps placed (ideal clocks); -13.4 ps after global route | `make place`, commit 13e8cf1; `make global-route`, commit 8a9b71c |
-| Hold at SS, TT and FF, 8 ps | >= 0 | +18.0 ps at SS, +6.9 ps at FF after global route; TT not run | `make global-route`, commit 8a9b71c |
-| Size | about 50,000 placed cells | 53,518 synthesized, 53,741 placed, 61,529 after the tree and hold repair | same runs |
-| Starting utilization | 53% over the L | 52.94% (53.39% with taps) | `make utilization`, commit 13e8cf1 |
-| SLVT share | at most 35% of cells | 10.2% placed | same run |
-| Bit slices | every scripted register within 1 um | 1,684 registers, worst 0.000 um after detailed placement | `make place`, commit 13e8cf1 |
-| Static IR drop | 2% per rail | not run yet | |
-| Scan | 16 chains, pclk on its own | 16 chains stitched, chain 15 on pclk | `make place`, commit 13e8cf1 |
-| DRC, LVS, routing | clean | not run yet | |
+| Function | bit-exact against the NumPy model | 11 bench runs bit-exact on RTL; gatesim 22 of 22 on the routed netlist | sign-off, bench and gatesim |
+| Throughput | at least 354 Mpixel/s | 354.29 Mpixel/s | `bench_mpixel_per_s` |
+| Latency beyond four stripe rows | at most 120 cycles | 85 cycles | `bench_latency_over_rows_cycles` |
+| Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | sign-off, coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 95% (one survivor) | sign-off, mutants |
+| Setup at SS 0.63 V 100 C, 0.941 ns, 28 ps, 5% OCV | >= 0 | +12.6 ps (func), +429.7 ps (shift) | sign-off, slack |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +20.0, +12.3, +2.7 ps (func and shift) | sign-off, slack |
+| Static IR drop, 3 mW and 5 mW per macro | 2% per rail | 1.61% (11.2 mV), fed at 46 VDD and 33 VSS bump points | sign-off, ir |
+| Power, workload run | none | 55.2 mW (fakerams 28.0 mW, clock 6.7 mW) | sign-off, power |
+| DRC, LVS | clean | drc 0 violations (39,783 markers in rules that stock blocks break, not judged); lvs passed | sign-off |
+| Routing | no marker, signals on M1 to M7 | **1 marker** (M4 spacing, G1 on G2) | sign-off, routing |
+| Clock slew | 60 ps (sign-off at TT) | 51.3 ps at SS, 41.7 ps at TT, at every tree pin | `make final-checks` |
+| Size | about 50,000 placed cells | 53,518 synthesized (50,608 without buffers and ties), 59,987 placed | sign-off, size; `9_route.rpt` |
+| Starting utilization | 53% over the L | 52.76% at the floorplan, 55.83% routed | `make final-checks` |
+| SLVT share | at most 35% of cells | 10.8% | `make final-checks` |
+| Bit slices | every scripted register within 1 um, through routing | 1,684 registers, worst 0.000 um | `make final-checks` |
+| Scan | 16 chains, pclk on its own, flushed | 16 chains, chain 15 on pclk; shift simulation passes | `make scan-sim` |
+| Four-state reset | no control output unknown after reset | passes | `make xsim` |
 
-Throughput and latency come from the RTL simulation of the workload run. Every timing figure through a macro rests on
-the fakeram's typical-only Liberty view and is an estimate.
+Throughput and latency come from the RTL simulation of the workload run. Every timing, power and IR-drop figure
+through a macro rests on the fakeram's typical-only Liberty view and the specification's macro power, and is an
+estimate.
 
 ## Status
+
+The RTL is frozen at commit 262d8a2, the last commit that changed `rtl/` or `sim/`. From here on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The outline (`flow/outline.tcl`, 214.056 um by
+133.920 um with the 74.952 um by 60.210 um notch) is fixed from the same point.
 
 Closed:
 - specification, interface, integration notes and the design review table (doc/);
 - the NumPy model with its unit tests and the bench vectors (model/, tests/cases/);
 - the full RTL for `LANES` = 2 and 3, and the self-checking testbench (rtl/, sim/, tb/);
-- constraints for the `func` and `shift` modes, and the flow from synthesis through detailed placement on the L
-  floorplan, with the power grid, scan swap and stitch, and the bit-slice stage, then the clock trees and global
-  route with no overflow (flow/, scripts/);
+- constraints for the `func` and `shift` modes, and the flow from synthesis to GDS on the L floorplan: power grid,
+  scan swap and stitch, bit slices, clock trees, scan order by clock leaf, global and detailed route on M2 to M7, an
+  ECO stage on the routed database, and the hand-off views (flow/, scripts/);
+- sign-off configuration with the clock-domain crossing entries and the IR-drop feed points at the assumed bump
+  sites (signoff/);
 - own checks, each shown failing on a bad input: floorplan and scan targets, the fakeram model test, the scan shift
-  simulation and the four-state netlist simulation (runs/own_checks.rst);
+  simulation, the four-state netlist simulation, the bit-slice report and the clock slew (runs/own_checks.rst);
 - CI: model tests, bench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early`
   on the placed database and the floorplan check.
 
 Open:
-- a clean detailed route, GDS, the hand-off views and a whole `signoff` run in both modes at every corner (the stages
-  and `make signoff` exist; the first detailed routes started from 13,000 to 17,000 violations and were not finished);
-- about 5,900 hold buffers, mostly on scan inputs, raise the cell count to 61,529; ordering the chains by clock leaf
-  after the tree has not been tried;
-- the scan shift and four-state simulations have run on the placed netlist (both pass), not yet on a final one;
-- the outline is derived but not yet frozen (it is fixed at RTL freeze);
+- routing: one marker on the layout of commit a014574 (above). The fix (G1 0.48 um above G2) is committed and its
+  layout was being routed when these figures were taken. The item stands in signoff/pending.
+- size: 59,987 placed cells against the plan's about 50,000. The scan order by clock leaf removed some 3,100 hold
+  buffers; about 4,000 remain, 1,823 of them on register-to-register links whose two ends sit behind different clock
+  gates, where the registers' clock arrivals spread over 46 ps at SS. Listed in signoff/pending.
+- the ECO stage's incremental route, run once on the layout of a014574 for one hold buffer, reported 865 violations
+  after two iterations and was stopped; the cause has not been found. The stage now passes a routed database on
+  unchanged when hold, setup and routing are clean, and that is the only path seen to work.
 - mutant survivor: the commit acknowledge forced low outside a copy in `vnf_apb_regs` (line 324). The copy then
   repeats while the request is high. Every repeat writes the same frozen shadow, and after a swap the tail wait blocks
   it, so by reasoning no stripe's table changes and only the handshake's duration differs at the ports. No test
   catches it.
+- three registers have a constant input (`numerator_extended[25]` in both lane dividers and the ratio divider's
+  `remainder_q[9]`); sign-off's rtl check proves them by 20,000 random cycles instead of formally.
+- the hand-off views (`make handoff`) were not built from the signed-off candidate in this run.
 
-Runs and their records are in runs/.
+Runs and their records are in runs/, and `runs/signoff.csv` holds the figures of the recorded sign-off run.
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed off. It also
-uses OpenROAD-flow-scripts with its ASAP7 platform ($FLOW_HOME), Yosys with `read_slang`, OpenROAD, Verilator,
+uses OpenROAD-flow-scripts with its ASAP7 platform ($FLOW_HOME), Yosys with `read_slang`, OpenROAD, KLayout, Verilator,
 Icarus Verilog, KLayout's Python module ($PYTHON_EXE) for the layout picture, and Python 3 with NumPy and pytest.
 
 ## Use
@@ -80,10 +99,13 @@ Icarus Verilog, KLayout's Python module ($PYTHON_EXE) for the layout picture, an
 | `make model-test` | the model's unit tests |
 | `python3 model/make_vectors.py` | regenerates tests/cases/ |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement (LANES=3 for the trial count) |
-| `make cts`, `make global-route`, `make route`, `make gds`, `make handoff` | the back-end stages |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the back-end stages |
+| `make handoff` | GDS, abstract LEF, netlist, SDC of each mode, Liberty of each corner and SPEF in build/narooma_vnf/handoff/ |
 | `make own-checks` | scan shift simulation through all 16 chains and the four-state simulation of the latest netlist |
-| `make signoff` | everything to GDS, the own checks and the whole `signoff` run |
+| `make signoff` | everything to GDS, the own checks and the whole `signoff` run, recorded in runs/signoff.csv |
+| `make bump-sources` | rewrites the IR-drop feed points (signoff/narooma_vnf.power.toml) from the grid |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make layout-image` | redraws doc/layout.png from the placed database |
+| `make layout-image` | redraws doc/layout.png from a database (`CHECK_DB=...`) |
 
-`build/` holds every generated file and is not committed.
+`build/` holds every generated file and is not committed. A clean checkout builds everything with `make signoff` in
+about two and a half hours on 8 threads, most of it in detailed routing.
