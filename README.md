@@ -81,7 +81,8 @@ Open:
   catches it.
 - three registers have a constant input (`numerator_extended[25]` in both lane dividers and the ratio divider's
   `remainder_q[9]`); sign-off's rtl check proves them by 20,000 random cycles instead of formally.
-- the hand-off views (`make handoff`) were not built from the signed-off candidate in this run.
+- the hand-off views of the layout of a014574 were built with `make handoff` (GDS, abstract LEF, netlist, SDC of both
+  modes, Liberty at SS, FF and TT, SPEF); they carry the routing marker above, and no integration has read them.
 
 Runs and their records are in runs/, and `runs/signoff.csv` holds the figures of the recorded sign-off run.
 
