@@ -31,6 +31,8 @@ Check                    Bad input                                              
                          2.16 um, first routed run                              exit 1
 ``make final-floorplan`` routed database with the SI pin of one chain 2 flop    ``FAIL chain 2 does not reach scan_out[2]``,
                          moved onto chain 3's ``scan_in`` net                   ``FAIL chain 3 does not reach``, exit 1
+``make final-floorplan`` routed database of commit d13cf97 with a net whose     ``FAIL 2 objects in the notch, first wire of
+                         second path runs on M4 inside the notch                bad_notch_net on M4``, exit 1
 ======================== ====================================================== ==========================================
 
 On the placed database of commit b8c69e1 ``make scan-sim`` passed all 16 chains in 150 s and ``make xsim`` passed in
@@ -44,3 +46,9 @@ On the routed database of commit a014574 the floorplan check first failed on goo
 encoding's virtual-wire opcode for a layer, and it traced the chains only from SI to QN, while the routed chains
 pass through port and hold buffers. It now walks through buffers and inverters between links and fails when a link
 reaches more than one SI pin. The bad-input row above was run on that database.
+
+On the routed database of commit d13cf97 the notch test then reported a wire of ``net5447`` in the notch, which the
+DEF shows nowhere near it: the decoder placed the first X of each path at the previous path's Y, and continued a
+junction from the last point read rather than from the point it names. It now reads an X followed by a Y as one
+point and starts a junction or short from its named point, as the database's own decoder does, and still fails on
+the net drawn into the notch.

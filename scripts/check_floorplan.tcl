@@ -29,16 +29,36 @@ proc wire_points {net} {
   global layer_names tech_via_tops block_via_tops
   set wire [$net getWire]
   if {$wire eq "NULL"} { return {} }
+  # An X followed by a Y is one point, and a junction or short starts again
+  # from the point it names, as the database's own decoder reads them.
   set points {}
+  set at {}
   set layer ""
   set x 0
   set y 0
-  for {set id 0} {$id < [$wire length]} {incr id} {
+  set length [$wire length]
+  for {set id 0} {$id < $length} {incr id} {
     set data [$wire getData $id]
     switch [expr {[$wire getOpcode $id] & 31}] {
       0 { set layer [dict get $layer_names $data] }
-      4 { set x $data; lappend points [list $layer $x $y] }
-      5 { set y $data; lappend points [list $layer $x $y] }
+      1 - 2 {
+        if {[dict exists $at $data]} { lassign [dict get $at $data] layer x y }
+      }
+      4 {
+        set x $data
+        if {$id + 1 < $length && ([$wire getOpcode [expr {$id + 1}]] & 31) == 5} {
+          incr id
+          set y [$wire getData $id]
+          dict set at [expr {$id - 1}] [list $layer $x $y]
+        }
+        dict set at $id [list $layer $x $y]
+        lappend points [list $layer $x $y]
+      }
+      5 {
+        set y $data
+        dict set at $id [list $layer $x $y]
+        lappend points [list $layer $x $y]
+      }
       7 { set layer [dict get $block_via_tops $data] }
       8 { set layer [dict get $tech_via_tops $data] }
     }
