@@ -293,8 +293,10 @@ up to 12 ps of hold slack from the global route's estimate on the first routed r
 more, because they moved most. Legalization then keeps
 the tree cells in place, apart from one that a resized bit-slice register has grown over.
 
-The slew at every pin of the tree stays under 60 ps at the slow corner (``scripts/clock_slew.tcl``), which the
-sign-off limit of 60 ps at the typical corner needs.
+The project holds the slew at every pin of the tree to 60 ps at the slow corner (``scripts/clock_slew.tcl``), which
+leaves margin for the sign-off limit of 60 ps at the typical corner. The layout of commit a014574 met it (51.3 ps).
+On the signed-off layout of d13cf97 the clock gate of ``g_chroma[13]`` was legalized 37 um from the root buffer of
+its tree and drives that wire at 90.4 ps, so four pins miss it (listed in signoff/pending).
 
 Routing
 -------
@@ -333,9 +335,9 @@ ECO
 ``flow/scripts/eco.tcl`` repairs what the route leaves, on the routed database, before the final views are written.
 The routed block is first extracted in a session of its own (``flow/scripts/extract.tcl``), because extraction drops
 the router's patches from the database in memory. The ECO session reads that SPEF at the slow and the fast corner.
-When hold meets a margin of 3 ps, setup is met and the router left no marker, it writes the routed database on
-unchanged, since even a small incremental route takes as long as the router's first iterations on the whole block.
-Otherwise it repairs setup where it fails and hold with that margin, and places the new and resized cells with every other
+When hold and setup are met and the router left no marker, it writes the routed database on unchanged, since even
+a small incremental route takes as long as the router's first iterations on the whole block. Otherwise it repairs
+setup where it fails and hold with a margin of 3 ps, and places the new and resized cells with every other
 cell locked. Every signal net on a new, resized or moved cell loses its wires, and so does every net that the router
 left a marker on. An incremental global route and a detailed route of at most 20 iterations then route them again, filler goes
 back into the rows, and the stage extracts once more to report the timing after the change. A pin far from any
@@ -346,23 +348,23 @@ again, and on a second stop at the same pin so do the nets around it. It writes 
 Results
 ~~~~~~~
 
-The recorded sign-off run is the layout of commit a014574 (``runs/scan_order_and_eco.rst``). Figures through a
-fakeram rest on its typical-only view and are estimates.
+The recorded sign-off run is the layout of commit d13cf97 (``runs/g1_gap.rst``), which passed sign-off. Figures
+through a fakeram rest on its typical-only view and are estimates.
 
 ============================ ================================ ==================================================
 Figure                       Value                            Source
 ============================ ================================ ==================================================
-cells                        59,987 placed, 3,519 taps        ``9_route.rpt``
-utilization over the L       55.83% (56.28% with taps)        ``make final-utilization``
-SLVT share                   10.8%                            same
-setup at SS                  +12.6 ps func, +429.7 ps shift   sign-off, slack
-hold at SS / TT / FF         +20.0 / +12.3 / +2.7 ps          sign-off, slack
-clk latency and skew at SS   383 ps mean, 46 ps               sign-off, clocks
-clock slew                   51.3 ps at SS, 41.7 ps at TT     ``make final-clock-slew``
-signal wire                  294 mm, 573,146 vias, none on M1 sign-off, routing
-router markers               1 (M4 spacing, G1 on G2)         sign-off, routing
-static IR drop               1.61% (11.2 mV)                  sign-off, ir
-power                        55.2 mW (fakerams 28.0 mW)       sign-off, power
+cells                        60,224 placed, 3,522 taps        ``9_route.rpt``
+utilization over the L       55.90% (56.35% with taps)        ``make final-utilization``
+SLVT share                   10.7%                            same
+setup at SS                  +16.6 ps func, +366.9 ps shift   sign-off, slack
+hold at SS / TT / FF         +10.3 / +10.2 / +3.4 ps          sign-off, slack
+clk latency and skew at SS   393 ps mean, 43 ps               sign-off, clocks
+clock slew at SS / TT        90.4 / 57.8 ps, 4 pins over 60   ``make final-clock-slew``
+signal wire                  295 mm, 574,396 vias, none on M1 sign-off, routing
+router markers               0                                sign-off, routing
+static IR drop               1.61% (11.3 mV)                  sign-off, ir
+power                        55.3 mW (fakerams 28.0 mW)       sign-off, power
 ============================ ================================ ==================================================
 
 Hand-off

@@ -21,4 +21,8 @@ Run Commit   Stage          Cells       WNS (ps)   TNS (ps)     Hold     Overflo
 8   a014574  global route   59,987      -5.2       -5.2         +10.6    0        n/a   8,442.2     Scan order and ECO
 8   a014574  routed         59,987      +12.6      0            +1.7     0        1     8,442.2     Scan order and ECO
 8   a014574  sign-off       59,987      +12.6      0            +2.7     0        1     8,442.2     Scan order and ECO
+9   d13cf97  placed         53,742      -4.0       -16.2        not run  n/a      n/a   7,786.6     G1 above G2
+9   d13cf97  clock tree     59,946      -2.9       -6.9         +9.1     n/a      n/a   n/a         G1 above G2
+9   d13cf97  global route   60,224      -13.6      -81.0        +10.8    0        n/a   8,457.8     G1 above G2
+9   d13cf97  sign-off       60,224      +16.6      0            +3.4     0        0     8,457.8     G1 above G2
 === ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================

@@ -52,9 +52,9 @@ ECO
 
 The ECO stage inserted one hold buffer (the one endpoint under its 3 ps margin) and routed again the five nets on it
 and the marker's net. The incremental detailed route then started with a whole-block pass: 865 violations after its
-first iteration, 15 minutes, and 20 more for the second, as long as the router's own first iterations. Commit
-2abad98 therefore lets the stage pass the routed database on unchanged when nothing needs repair, and stops its
-route at the 20th iteration too.
+first iteration, 15 minutes, and 20 more for the second, as long as the router's own first iterations. Commits
+2abad98 and f6b6442 therefore let the stage pass the routed database on unchanged when hold and setup are met and
+the router left no marker, and stop its route at the 20th iteration too.
 
 The ECO run was stopped there, since its route did not converge and the routed block already met hold without the
 buffer. The cause of the 865 violations has not been found. The flow of commit a014574, which has no ECO stage,
