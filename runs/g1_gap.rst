@@ -77,3 +77,7 @@ moves each gate beside the buffer that roots its tree, but legalization left thi
 37 um from its buffer at (93.4, 54.0) um beside G2's west edge. Sign-off's own clock slew limit (60 ps at the
 registers' clock pins at TT) passes at 25.5 ps. The miss stands in signoff/pending. A fix needs the clock tree stage
 to check where legalization leaves each gate, and so a new run from the tree on; it was not made.
+
+A change that keeps every footprint, and so every wire, was tried on a copy of the database with its SPEF: the gate
+swapped to ``ICGx1_ASAP7_75t_SL`` and the ``g_third[5]`` root buffer to ``BUFx12_ASAP7_75t_SL``. The ``g_third[5]``
+pins then came under 60 ps, but the gate's wire still reached 63.9 ps at SS, so the swap was not made in the flow.
