@@ -396,9 +396,9 @@ Sign-off
 
 ``make signoff`` builds every stage that is out of date (all of them from a clean checkout), runs the project's own
 checks on the final layout and the whole sign-off (``signoff run signoff/narooma_vnf.toml``), and fails when either
-fails. The own checks (``OWN_CHECKS``, by default ``final-checks``) are the floorplan check on ``6_final.odb``, the
-bit-slice report, the clock slew at the slow and typical corners and the cell figures with utilization and SLVT
-share. The scan shift and four-state simulations join ``OWN_CHECKS``.
+fails. The own checks (``OWN_CHECKS``) are the floorplan check on ``6_final.odb``, the bit-slice report, the clock
+slew in both modes at every corner, the cell figures with utilization and SLVT share, and the scan shift and
+four-state simulations of the final netlist. make runs them with ``-k``, so every one runs when another fails.
 
 Checks
 ------
