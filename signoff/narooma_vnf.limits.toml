@@ -62,3 +62,7 @@ min = 354
 [[goal]]                           # input-to-output latency beyond four stripe rows
 figure = "bench_latency_over_rows_cycles"
 max = 120
+
+[[goal]]                           # outline fixed at RTL freeze: the L's 214.056 um x 133.920 um bounding box
+figure = "die_area_um2"
+max = 28667
