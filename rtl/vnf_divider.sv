@@ -94,7 +94,7 @@ module vnf_divider #(
       assign tag_in = tag_operand;
     end else begin : g_later
       assign overflow_in = g_stage[stage-1].overflow_q;
-      assign remainder_in = g_stage[stage-1].g_remainder.remainder_q;
+      assign remainder_in = DENOMINATOR_WIDTH'(g_stage[stage-1].g_remainder.remainder_q);
       assign bits_in = g_stage[stage-1].bits_q;
       assign divisor_in = g_stage[stage-1].g_remainder.divisor_q;
       assign tag_in = g_stage[stage-1].tag_q;
@@ -124,9 +124,14 @@ module vnf_divider #(
     end
 
     if (stage < STAGES - 1) begin : g_remainder
+      // A numerator narrower than the quotient and divisor together leaves the top bits of the first remainder at
+      // zero, since no remainder exceeds the partial numerator. Only the bits that can be set are registered.
+      localparam int SPAN = stage == 0 ? NUMERATOR_WIDTH - QUOTIENT_WIDTH + FIRST_BITS : DENOMINATOR_WIDTH;
+      localparam int HELD_WIDTH = SPAN < DENOMINATOR_WIDTH ? SPAN : DENOMINATOR_WIDTH;
+
       logic [PARTIAL_WIDTH:0] difference [1:2**STEPS-1];
       logic [DENOMINATOR_WIDTH-1:0] remainder_chain [0:2**STEPS-1];
-      logic [DENOMINATOR_WIDTH-1:0] remainder_q;
+      logic [HELD_WIDTH-1:0] remainder_q;
       logic [DENOMINATOR_WIDTH-1:0] divisor_q;
 
       assign remainder_chain[0] = partial[DENOMINATOR_WIDTH-1:0];
@@ -141,7 +146,7 @@ module vnf_divider #(
       end
 
       always_ff @(posedge stage_clock) begin
-        remainder_q <= remainder_chain[2**STEPS-1];
+        remainder_q <= remainder_chain[2**STEPS-1][HELD_WIDTH-1:0];
         divisor_q <= divisor_in;
       end
     end else begin : g_last

@@ -281,13 +281,14 @@ module vnf_filter_lane #(
   // DIVISION
   // The quotient is at most 4092, so the divider never overflows. Its seven cycles follow the five stages above,
   // which gives vnf_pkg::LANE_LATENCY.
-  logic [25:0] numerator;
+  // Four row sums of 23 bits at most stay below 2**25, so the numerator needs 25 bits.
+  logic [24:0] numerator;
   logic unused_overflow;
 
-  assign numerator = 26'(row_sum[0]) + 26'({row_sum[1], 1'b0}) + 26'(row_sum[2]);
+  assign numerator = 25'(row_sum[0]) + 25'({row_sum[1], 1'b0}) + 25'(row_sum[2]);
 
   vnf_divider #(
-    .NUMERATOR_WIDTH   (26),
+    .NUMERATOR_WIDTH   (25),
     .DENOMINATOR_WIDTH (13),
     .QUOTIENT_WIDTH    (12),
     .BITS_PER_STAGE    (2),
