@@ -167,6 +167,23 @@ is still pending when a start of frame is accepted applies either to that stripe
 and the bench accepts both. A second commit right after a bank swap waits until the previous stripe's last pixel has
 left the filter lanes, which takes at most 100 cycles.
 
+The handshake is bounded. ``pending`` falls within 7 ``pclk`` cycles of the write of ``COMMIT`` = 1, or of the end
+of the tail when the copy waits for one, or of the release of ``rst_n`` when a ``clk``-domain reset interrupts the
+commit. A read of ``COMMIT`` whose setup phase starts at the seventh ``pclk`` edge after that point, or later, returns
+0. With ``clk`` at 1.0625 GHz and ``pclk`` at 100 MHz, we count ``pclk`` edges from the edge that completes the write
+(edge 0):
+
+- The request is raised at edge 1, once the APB side has found no earlier acknowledge high.
+- The request passes the two-stage synchronizer into ``clk``, the copy is made and the acknowledge is registered within
+  five ``clk`` cycles (4.7 ns), one of them a start-of-frame cycle in which no copy is made. The acknowledge is high
+  before edge 2.
+- The acknowledge is synchronized at edges 2 and 3, and the request is withdrawn at edge 4.
+- The acknowledge falls within four ``clk`` cycles, is synchronized at edges 5 and 6, and ``pending`` falls at edge 7.
+
+After a tail the acknowledge rises within two ``clk`` cycles of the tail's end, and after a reset within four cycles of
+the release of ``rst_n``. Either is less than a ``pclk`` cycle, so the first or second ``pclk`` edge captures it and
+``pending`` falls by the seventh.
+
 Resets
 ------
 

@@ -11,6 +11,8 @@ module narooma_vnf_tb;
   localparam int FIFO_DEPTH = 32;
   localparam int PCLK_PERIOD_PS = 10000;
   localparam int EDGE_MARGIN_PS = 40;           // asynchronous pin changes keep this distance from rising edges
+  localparam int TAIL_CYCLES = 100;
+  localparam int COMMIT_LIMIT = 7;              // pclk cycles from the write, a tail end or the rst_n release
 
   // REGISTER MAP
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -200,6 +202,19 @@ module narooma_vnf_tb;
 
   // COMMIT BOOKKEEPING
   int pending_polls;
+  bit pixel_reset_seen;
+  bit apb_reset_seen;
+  bit commit_timed;                             // an accepted commit whose pending has not yet read 0
+  real commit_write_time;
+  real tail_end_time;                           // end of the latest tail, for commits written later
+  real commit_tail_end_time;                    // end of the latest tail that can hold back the timed commit
+  bit fresh_known;                              // a commit has been copied since the last bank swap
+  bit fresh_possible;                           // a commit may have been copied since the last bank swap
+  real rst_n_rise_time;
+  real setup_end_time;
+  int commits_timed;
+  int commit_cycles_worst;
+  int pending_cycles_after_write;               // latest read of pending 1, counted from the write alone
 
   // RANDOM NUMBERS
   int unsigned random_state;
@@ -426,6 +441,15 @@ module narooma_vnf_tb;
     hold_beat = beat;
     reset_event = 0;
 
+    // A start of frame swaps the banks, and starts a tail, only when a commit has been copied since the last
+    // swap. If that copy may be the timed commit's own, the tail holds back only later commits.
+    if (input_taken && s_axis_tuser) begin
+      if (fresh_known || fresh_possible) tail_end_time = $realtime + TAIL_CYCLES * real'(clk_period_ps) / 1000.0;
+      if (fresh_known && commit_timed) commit_tail_end_time = tail_end_time;
+      fresh_known = 0;
+      fresh_possible = commit_timed;
+    end
+
     // accepted input beats
     if (input_taken && scoreboard_on) begin
       if (first_accept_after_reset < 0) first_accept_after_reset = cycle;
@@ -529,7 +553,59 @@ module narooma_vnf_tb;
     if (checking && !apb_lenient && presetn && presetn_high_edges > 6 && apb_psel && apb_penable && !apb_pready) begin
       fail("apb_pready low in an access phase outside reset");
     end
+
+    // commit duration
+    if (apb_psel && !apb_penable) setup_end_time = $realtime;
+    if (apb_done && apb_paddr == COMMIT_ADDRESS && presetn) begin
+      if (apb_pwrite && apb_pwdata[0] && !apb_pslverr && pixel_reset_seen && apb_reset_seen) begin
+        commit_timed = 1;
+        commit_write_time = $realtime;
+        commit_tail_end_time = tail_end_time;
+        pending_cycles_after_write = 0;
+        if (fresh_possible) fresh_known = 1;
+        fresh_possible = 1;
+      end else if (!apb_pwrite && commit_timed) begin
+        check_commit_time(apb_prdata[0]);
+      end
+    end
   end
+
+  always @(negedge rst_n) pixel_reset_seen = 1;
+  always @(posedge rst_n) rst_n_rise_time = $realtime;
+  always @(negedge presetn) begin
+    apb_reset_seen = 1;
+    commit_timed = 0;
+  end
+
+  // The limit counts from the latest of the write's last edge, the end of a tail and the release of rst_n.
+  // An edge at that time does not count, since the event may fall either side of it.
+  function automatic int cycles_after_reference(input real edge_time);
+    real reference;
+    reference = commit_write_time;
+    if (commit_tail_end_time > reference) reference = commit_tail_end_time;
+    if (rst_n_rise_time > reference) reference = rst_n_rise_time;
+    if (edge_time <= reference + 0.001) return 0;
+    return int'($floor((edge_time - reference - 0.001) / 10.0)) + 1;
+  endfunction
+
+  // A read returns pending as it stood at the edge that starts its setup phase
+  task automatic check_commit_time(input logic pending);
+    int cycles;
+    cycles = rst_n ? cycles_after_reference(setup_end_time - 10.0) : 0;
+    if (pending && cycles >= COMMIT_LIMIT) begin
+      fail($sformatf("COMMIT.pending reads 1 in a read starting %0d pclk cycles after the commit write, tail end or rst_n release; it must fall within %0d",
+                     cycles, COMMIT_LIMIT));
+    end
+    if (pending && setup_end_time - 10.0 > commit_write_time + 0.001) begin
+      pending_cycles_after_write = int'($floor((setup_end_time - 10.0 - commit_write_time - 0.001) / 10.0)) + 1;
+    end
+    if (!pending) begin
+      commit_timed = 0;
+      fresh_known = 1;
+      commits_timed++;
+      if (cycles > commit_cycles_worst) commit_cycles_worst = cycles;
+    end
+  endtask
 
   // APB MASTER
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -629,10 +705,23 @@ module narooma_vnf_tb;
     apb_check(COMMIT_ADDRESS, 32'h0);
   endtask
 
+  // A poll is held back by one cycle when that makes its setup phase start exactly at the handshake limit
+  task automatic align_poll();
+    if ($realtime != apb_free_time) begin
+      @(negedge pclk);
+      apb_free_time = $realtime;
+    end
+    if (commit_timed && rst_n && cycles_after_reference($realtime - 5.0) == COMMIT_LIMIT - 1) begin
+      @(negedge pclk);
+      apb_free_time = $realtime;
+    end
+  endtask
+
   task automatic wait_pending_clear(input int limit = 200);
     logic [31:0] data;
     pending_polls = 0;
     forever begin
+      align_poll();
       apb_read(COMMIT_ADDRESS, data);
       if (data[31:1] != 0) fail($sformatf("COMMIT reads %08h, unused bits set", data));
       if (!data[0]) break;
@@ -1019,6 +1108,8 @@ module narooma_vnf_tb;
     apb_check(STATUS_ADDRESS, 32'h0, 32'h30F);
     if (failed) $finish;
     if (gate_wait_cycles != 0) $display("the input waited %0d cycles in all for commits", gate_wait_cycles);
+    $display("%0d commits timed, pending read 0 at most %0d pclk cycles after the write, tail end or rst_n release (limit %0d)",
+             commits_timed, commit_cycles_worst, COMMIT_LIMIT);
     $display("FIGURE cycles %0d", cycle);
     $display("%0d output beats checked", outputs_checked);
     $display("BENCH PASS");
@@ -1205,6 +1296,12 @@ module narooma_vnf_tb;
       if (alternate_outcome[first] == 2 && sof_time < commit_time) begin
         fail($sformatf("stripe %0d took the committed configuration, but its start of frame was accepted at %0.3f ns, before the commit completed at %0.3f ns",
                        first, sof_time, commit_time));
+      end
+
+      // a stripe that took the commit was not held back by its own tail, so the write alone sets the limit
+      if (alternate_outcome[first] == 2 && pending_cycles_after_write >= COMMIT_LIMIT) begin
+        fail($sformatf("COMMIT.pending reads 1 in a read starting %0d pclk cycles after a commit that was copied before the start of frame; it must fall within %0d",
+                       pending_cycles_after_write, COMMIT_LIMIT));
       end
       if (alternate_outcome[first] == 1) previous_count++;
       if (alternate_outcome[first] == 2) committed_count++;
@@ -1608,6 +1705,19 @@ module narooma_vnf_tb;
     last_accepted_index = -1;
     presetn_rise_time = 0.0;
     gate_wait_cycles = 0;
+    pixel_reset_seen = 0;
+    apb_reset_seen = 0;
+    commit_timed = 0;
+    commit_write_time = 0.0;
+    tail_end_time = 0.0;
+    commit_tail_end_time = 0.0;
+    fresh_known = 0;
+    fresh_possible = 0;
+    rst_n_rise_time = 0.0;
+    setup_end_time = 0.0;
+    commits_timed = 0;
+    commit_cycles_worst = 0;
+    pending_cycles_after_write = 0;
     for (int s = 0; s < MAX_STRIPES; s++) begin
       gate_open[s] = 0;
       stripe_starts[s] = 0;
