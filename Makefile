@@ -79,7 +79,7 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: cts global-route route eco final gds handoff bump-sources
+.PHONY: cts global-route route eco final gds handoff handoff-check bump-sources
 
 cts: place
 	$(STAGE) --name 7_cts --output $(BUILD)/7_cts.odb \
@@ -130,15 +130,37 @@ gds: final
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/klayout.lyt \
 	    -rd out_file=$(BUILD)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py'
 
-# Hand-off views: GDS, abstract LEF, netlist, SDC of each mode, Liberty of
-# each corner (one session each) and the SPEF, which serves every corner
+# Hand-off views: GDS, abstract LEF, netlist and LVS netlist, SDC of each mode,
+# Liberty of each corner (one session each), the SPEF, which serves every
+# corner, and the bit-slice placement as the flow runs it, with the files it
+# sources and its report of the layout
 handoff: gds
-	mkdir -p $(BUILD)/handoff
+	mkdir -p $(BUILD)/handoff/flow/scripts
 	cp $(BUILD)/6_final.gds $(BUILD)/handoff/narooma_vnf.gds
 	cp $(BUILD)/6_final.spef $(BUILD)/handoff/narooma_vnf.spef
 	for mode in func shift; do env $(FLOW_ENV) SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/handoff.tcl || exit 1; done
 	for corner in slow fast typical; do env $(FLOW_ENV) CORNER=$$corner $(OPENROAD) flow/scripts/timing_model.tcl || exit 1; done
+	cp flow/scripts/slices.tcl flow/scripts/slice_report.tcl flow/scripts/macros.tcl flow/scripts/platform.tcl \
+	  $(BUILD)/handoff/flow/scripts/
+	cp $(BUILD)/6_final.slices $(BUILD)/handoff/narooma_vnf.slices
 	ls -l $(BUILD)/handoff
+
+# Reads the views that make handoff wrote, as an integrator would, and fails on
+# any read that fails: the abstract placed in a top of its own, both netlists
+# with the kit, the SPEF and the SDC of each mode, the models at every corner
+# and, at SS and FF, their port arcs against the final layout's own timing and
+# the clocks' insertion delay. Findings in $(BUILD)/handoff_check/.
+handoff-check:
+	env $(FLOW_ENV) VIEW=lef $(OPENROAD) scripts/read_views.tcl
+	env $(FLOW_ENV) VIEW=lvs $(OPENROAD) scripts/read_views.tcl
+	for mode in func shift; do env $(FLOW_ENV) VIEW=netlist SIGNOFF_MODE=$$mode $(OPENROAD) scripts/read_views.tcl || exit 1; done
+	env $(FLOW_ENV) VIEW=liberty CORNER=typical $(OPENROAD) scripts/read_views.tcl
+	for corner in slow fast; do \
+	  env $(FLOW_ENV) VIEW=liberty CORNER=$$corner $(OPENROAD) scripts/read_views.tcl && \
+	  env $(FLOW_ENV) VIEW=layout CORNER=$$corner $(OPENROAD) scripts/read_views.tcl && \
+	  env $(FLOW_ENV) CORNER=$$corner REPORT=$(BUILD)/handoff_check/clock_latency_$$corner.txt \
+	    $(OPENROAD) scripts/clock_latency.tcl || exit 1; \
+	done
 
 # The IR-drop feed points at the assumed bump sites, written from the grid's
 # M9 straps into the sign-off configuration (committed)

@@ -1,65 +1,322 @@
 Integration notes
 =================
 
-``narooma_vnf`` is delivered as one flat hard macro on an L-shaped outline. These notes list what the SoC must provide
-and what it can assume. The ports and registers are in the interface document, and the floorplan derivation is in the
-physical design notes.
+``narooma_vnf`` is delivered as one flat ASAP7 hard macro on an L-shaped outline of 214.056 x 133.920 um. Its
+northeast corner is a notch of 74.952 x 60.210 um that belongs to the ISP statistics block. The ports and registers
+are in the interface document, and the floorplan derivation is in the physical design notes.
 
-Placement in the SoC
---------------------
+Every figure below comes from the layout of commit d13cf97 (build4), the recorded sign-off run, and will be replaced
+by the figures of the release layout. Figures that pass through a fakeram rest on its typical-only Liberty view and
+are estimates (see the last section).
 
-- The outline is a 1.6:1 rectangle whose northeast corner, 35% of the width by 45% of the height, belongs to the ISP
-  statistics block. The notch is a keep-out on every layer of the macro, power grid included, so the statistics block
-  may use all of it.
-- The input stream pins are on the west edge, facing the ISP front end. The output stream pins are on the east edge
-  below the notch, and the scaler sits across the die, so its route is budgeted at 470 ps of the 941 ps period.
-- APB, both clocks, both resets and the test pins are on the south edge. The notch edges carry no pins.
+Views
+-----
 
-Clocks and resets
------------------
+``make handoff`` writes the views to ``build/narooma_vnf/handoff/`` from the final database (``6_final.odb``), its
+SPEF and GDS. The SDC files source nothing and name no file, so the views need no sign-off installation.
 
-================ ============ ===================================================================================
-Pin              Frequency    Notes
-================ ============ ===================================================================================
-``clk``          1.0625 GHz   pixel clock; the macro's tree is balanced to its registers, and the port budgets count
-                              from their mean arrival
-``pclk``         100 MHz      asynchronous to ``clk``; the block has its own synchronizers
-``rst_n``        n/a          asynchronous at the pin, synchronized inside; minimum length in the interface document
-``presetn``      n/a          as ``rst_n``, for the APB domain
-================ ============ ===================================================================================
+=============================== ===========================================================================================
+File                            Content and how it is made
+=============================== ===========================================================================================
+``narooma_vnf.gds``             the final layout, streamed by KLayout from the final DEF; the fakerams are empty cells
+``narooma_vnf.lef``             abstract, ``write_abstract_lef -bloat_occupied_layers``, with every obstruction cut back to
+                                the L so that the notch is free on every layer
+``narooma_vnf.v``               final netlist without taps, filler and decap cells (``write_verilog``)
+``narooma_vnf_lvs.v``           netlist with every physical cell and the supply connections (``write_verilog
+                                -include_pwr_gnd``), for LVS
+``narooma_vnf_func.sdc``        functional constraints, ``write_sdc`` after reading the project constraints on the built
+                                tree with SS, FF and TT loaded
+``narooma_vnf_shift.sdc``       scan shift constraints, written the same way
+``narooma_vnf_slow.lib``        timing model at SS, 0.63 V, 100 C (``write_timing_model``, one corner in the session)
+``narooma_vnf_fast.lib``        timing model at FF, 0.77 V, 0 C
+``narooma_vnf_typical.lib``     timing model at TT, 0.70 V, 25 C
+``narooma_vnf.spef``            extracted parasitics; the kit has one set of extraction rules, so it serves every corner
+``narooma_vnf.slices``          the bit-slice report of the final layout
+``flow/scripts/slices.tcl``     the bit-slice placement as the flow runs it, with ``slice_report.tcl``, ``macros.tcl``
+                                and ``platform.tcl``, which it sources
+=============================== ===========================================================================================
 
-In scan shift both clocks run at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. The 16 chains shift from
-``scan_in`` to ``scan_out``. The ``pclk`` domain has a chain of its own.
+- The port budgets in the SDC count from the register whose clock arrival is nearest the mean at all three corners.
+  That register's clock pin is named with ``-reference_pin``, so the SDC is read with the netlist and the SPEF.
+- The bound from the reset pins to every register data pin is written out pin by pin, so each SDC is about 2 MB.
+- The models are written from the functional constraints without the input driving cell, which the model would
+  otherwise count into every arc. ``VDD`` and ``VSS`` are supply pins (``pg_pin``) and the area is that of the L
+  (24,153.5 um2).
 
-Timing budgets
---------------
+``make handoff-check`` reads the views as an integrator would and fails on any read that fails. On the views of
+build4 it found:
 
-All budgets hold at SS, 0.63 V, 100 C with 5% on-chip variation, and hold is also met at FF.
+- the abstract, read by OpenROAD and placed in a top of its own: 214.056 x 133.920 um, class ``BLOCK``, obstructions
+  on M1 to M9 and the six implant layers, each exactly the L (24,153.5 um2) with the notch free, and 177 signal pins on
+  nets of the top;
+- ``narooma_vnf.v`` linked with the kit's LEF and Liberty and the fakeram views: 60,228 instances of 159 cells (four
+  fakerams), none unresolved;
+- ``narooma_vnf_lvs.v``: 135,718 instances, as in the final DEF (3,522 taps, 31,091 fillers, 40,877 decaps);
+- the SPEF on that netlist: every driver with a load annotated (the 104 unused fakeram read bits drive nets without
+  a load);
+- each SDC on that netlist and SPEF at SS, read without a warning: setup +16.6 ps and hold +10.3 ps in ``func``, as
+  sign-off reported, and setup +366.8 ps and hold +35.2 ps in ``shift`` (sign-off's setup figure is +366.9 ps);
+- each model in OpenSTA, in the same top (see Timing models).
 
-=================== ===================== ==================================================================
-Interface           Budget inside         Reference
-=================== ===================== ==================================================================
-``s_axis_*``        565 ps of 941 ps      376 ps of input and output delay outside, from the mean clock arrival
-``m_axis_*``        471 ps of 941 ps      470 ps outside
-``apb_*``           5.5 ns of 10 ns       4.5 ns outside, on ``pclk``
-=================== ===================== ==================================================================
+The GDS was not read by the check.
 
-The fakeram Liberty views are typical-only, so every figure through a macro is an estimate, and the constraints derate
-the macros by 10%.
+Outline and keep-outs
+---------------------
+
+- The notch spans x = 139.104 to 214.056 um and y = 73.710 to 133.920 um. It holds no cell, wire or grid shape of
+  the block, and the abstract leaves it free on every layer, so the statistics block may use all of it.
+- Over the L the abstract obstructs M1 to M9 completely. The SoC routes no signal over the block, and it connects
+  only to the signal pins at the edges and to the supply straps on M8 and M9.
+- Signal pins are on the west, south and east edges. The notch edges and the north edge carry no pin.
+
+Pins
+----
+
+================================ ===== ===== ===========================================================
+Ports                            Side  Layer Span along the edge
+================================ ===== ===== ===========================================================
+``s_axis_*``                     west  M4    y = 68.0 to 118.4 um
+``m_axis_*``                     east  M4    y = 53.2 to 62.1 um, below the notch
+``clk``                          south M5    x = 67.164 um, under the lanes
+``rst_n``                        south M5    x = 5.052 um
+``apb_*``, ``pclk``, ``presetn`` south M5    x = 4.2 to 58.3 um
+``scan_*``, ``test_mode``        south M5    x = 4.9 to 204.0 um, each chain's ports under its own strip
+================================ ===== ===== ===========================================================
+
+Each pin is 0.024 by 0.084 um. The table of every pin below is generated from the hand-off abstract by
+``scripts/pin_table.tcl`` and committed with it.
+
+.. include:: integration_pins.inc
 
 Power
 -----
 
-- The supply enters on M9 at the SoC's bump sites, one every 50 um for each rail. This is an integration assumption,
-  and the static IR-drop analysis of the block uses exactly these feed points.
-- The block's own static drop is limited to 2% of the supply per rail. The SoC's share of the drop comes on top, since
-  the drops of the two levels add.
-- The SRAM power in the analysis is 3 mW for each 256x64 macro and 5 mW for each 256x128 macro.
-- Signals use M1 to M7. M8 and M9 carry only the power mesh.
+================ ======================================================================================
+Item             Value
+================ ======================================================================================
+supply pins      ``VDD`` and ``VSS``, straps 1.6 um wide at a 10.8 um pitch of each rail: M9 vertical
+                 (19 ``VDD``, 20 ``VSS``) and M8 horizontal (12 of each)
+bump feed        assumed: the SoC's bumps on a 50 um array per rail, ``VSS`` at the die origin and ``VDD``
+                 offset by (25, 25) um, each a 16 um pad on the M9 straps under it; 10 ``VDD`` bumps
+                 (46 feed points) and 13 ``VSS`` bumps (33 points), none over the notch
+static IR drop   1.61% (11.3 mV) of the 2% budget per rail, so the block uses 80% of it
+power            55.3 mW in the workload run, 28.0 mW of it in the fakerams (estimate)
+================ ======================================================================================
 
-Software
---------
+- The bump feed is an integration assumption. The IR-drop analysis of the block uses exactly these feed points, so a
+  different bump map needs the analysis to be run again.
+- The SoC's own drop to the bumps comes on top of the block's, because the drops of the two levels add.
+- The M9 straps of the foot stop at y = 72.71 um, below the notch, and the M8 straps of the leg stop at
+  x = 138.104 um.
 
-After power-up software programs ``CONTROL`` and ``RANGE0`` to ``RANGE3``, writes ``COMMIT`` = 1 and polls until
-``COMMIT.pending`` reads 0. The commit needs no pixel traffic. A stripe started after that uses the new settings.
-If ``STATUS.config_lost`` is found set, the pixel domain has been reset and software commits again.
+Clocks
+------
+
+Both clocks are rising-edge and asynchronous to each other. The block has its own synchronizers.
+
+============= ============= ===============================================
+Clock         Frequency     Use
+============= ============= ===============================================
+``clk``       1.0625 GHz    pixel clock (941 ps); 100 MHz in scan shift
+``pclk``      100 MHz       APB clock
+============= ============= ===============================================
+
+The insertion delay below runs from the clock pin to every edge-triggered register, through every level of clock
+gating. Each register's delay is the mean of its early and late arrival under the 5% derate. The skew is the spread
+of those delays. ``scripts/clock_latency.tcl`` measured it on the final database with its SPEF, one corner a session,
+in the functional mode.
+
+=========== ====== ========= ========= ========= ========= ========== ==============================
+Clock       Corner Registers Mean (ps) Min (ps)  Max (ps)  Skew (ps)  Early to late, derated (ps)
+=========== ====== ========= ========= ========= ========= ========== ==============================
+``clk``     SS     8,590     393.2     371.4     414.8     43.4       346.9 to 445.0
+``clk``     FF     8,590     230.3     210.8     245.8     35.0       197.3 to 260.9
+``pclk``    SS     195       156.8     143.6     163.5     20.0       133.3 to 176.7
+``pclk``    FF     195       93.3      86.6      96.3      9.7        80.8 to 103.4
+=========== ====== ========= ========= ========= ========= ========== ==============================
+
+The four fakeram clock pins sit at the registers' depth: 390.9 to 402.5 ps at SS and 235.4 to 239.2 ps at FF. The
+models carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``
+(nominal, without the derate), so that the SoC's tree can be balanced against them.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers, which the SoC's tree balances against its
+own registers. Sign-off holds them at SS, 0.63 V, 100 C with 5% on-chip variation, 28 ps setup and 8 ps hold
+uncertainty, and hold also at TT and FF.
+
+=================================== ======== ================ ============ ======================
+Ports                               Clock    Outside, max     Outside, min Inside the block
+=================================== ======== ================ ============ ======================
+``s_axis_*`` in, ``s_axis_tready``  ``clk``  376 ps           0            565 ps of 941 ps
+``m_axis_*`` out, ``m_axis_tready`` ``clk``  470 ps           0            471 ps of 941 ps
+``apb_*``                           ``pclk`` 4,500 ps         0            5,500 ps of 10,000 ps
+``scan_in``, ``scan_out`` 0 to 14   ``clk``  282 ps (func),   0            the rest of the period
+                                             3,000 ps (shift)
+``scan_in[15]``, ``scan_out[15]``   ``pclk`` as above         0            the rest of the period
+``scan_en``, ``test_mode``          ``clk``  as above         0            static in each mode
+=================================== ======== ================ ============ ======================
+
+The neighbours must therefore meet these:
+
+- an input driven by a neighbour arrives at the pin at most the outside budget after the balanced clock edge, and
+  changes no earlier than that edge;
+- an output is captured by a neighbour whose wire and setup take at most the outside budget, and whose hold needs
+  nothing after the balanced edge;
+- every input is driven by a cell no weaker than ``BUFx4_ASAP7_75t_R``, and every output sees at most 4 fF.
+
+Timing models
+-------------
+
+Each model was read in OpenSTA in the top described above, with propagated clocks, and its arcs were set against the
+final layout's own paths at the same corner (``report_checks`` on ``6_final.odb`` with the SPEF, the hand-off
+constraints without the driving cells). For an input, the figure is the data delay to the register plus its setup or
+hold, less the capture clock's insertion delay. For an output, it is the delay from the clock pin at 4 fF. The layout
+is shown without the derates (plain, as the models are written) and with sign-off's 5% (OCV).
+
+=================== ============ ======== ======== ====== ======== ======== ======
+Port                Arc          SS model SS plain SS OCV FF model FF plain FF OCV
+=================== ============ ======== ======== ====== ======== ======== ======
+``s_axis_tdata[0]`` setup        -199.9   -199.9   -173.4 -137.9   -137.9   -123.4
+``s_axis_tdata[0]`` hold         249.0    249.0    275.1  161.8    161.8    176.7
+``s_axis_tuser``    setup        55.6     55.6     95.1   22.8     22.8     45.9
+``s_axis_tuser``    hold         295.3    295.3    321.2  181.8    181.8    197.1
+``m_axis_tready``   setup        -59.2    -59.2    -26.0  -69.1    -69.1    -50.2
+``m_axis_tready``   hold         251.8    251.8    277.7  167.8    167.8    183.2
+``apb_paddr[0]``    setup        230.7    230.7    253.5  94.9     94.9     106.9
+``apb_penable``     hold         -33.5    -33.5    -17.3  2.1      2.1      11.1
+``scan_in[0]``      setup        -206.0   -206.0   -179.7 -139.2   -139.2   -124.4
+``rst_n``           setup        -301.6   -301.6   -278.9 -186.2   -186.2   -172.6
+``s_axis_tready``   clock to out 586.5    586.7    616.1  335.5    335.7    352.5
+``m_axis_tdata[0]`` clock to out 498.5    498.7    523.6  284.9    285.1    299.4
+``m_axis_tvalid``   clock to out 728.7    728.9    765.3  416.6    416.9    437.7
+``m_axis_tvalid``   earliest     712.7    550.8    523.3  416.1    318.1    302.2
+``apb_prdata[0]``   clock to out 331.5    331.8    348.4  178.5    178.7    187.7
+``apb_pready``      earliest     438.7    329.3    312.8  239.8    185.8    176.5
+``scan_out[15]``    clock to out 275.7    276.0    289.8  154.7    154.9    162.6
+=================== ============ ======== ======== ====== ======== ======== ======
+
+All figures in ps. The whole table (24 input arcs and 22 output arcs at each corner) is written by the check, which
+fails when a model is more than 2 ps off the layout without derates.
+
+- The models reproduce the layout to 0.3 ps, but they carry no on-chip variation. With sign-off's 5%, the layout's
+  figures are up to 40 ps worse at SS and 23 ps at FF, for setup and hold alike. The SoC must apply its own variation
+  to the block's arcs or keep the neighbours inside the port budgets, which already include it.
+- The clock-to-output arcs have one table for early and late, taken from the late path. The earliest change of an
+  output can be much sooner (with the derate ``m_axis_tvalid`` 190 ps sooner at SS, ``apb_pready`` 126 ps), so hold
+  at a neighbour must not be judged from the model. The block's own sign-off holds every output to the minimum
+  budget of 0.
+- The models are of the functional mode. ``scan_en`` and ``test_mode`` are constants there and have no arcs, and the
+  shift mode is timed with the netlist, the SPEF and ``narooma_vnf_shift.sdc``.
+- The arcs of ``rst_n`` and ``presetn`` come from the one-period bound into the registers (see Timing exceptions),
+  not from a synchronous interface.
+
+Timing exceptions
+-----------------
+
+These are all the exceptions in the hand-off constraints. Every maximum delay ignores clock latency. The constraints
+hold no clock groups and no other false path.
+
+========================================== ================================================== ==================================================
+Exception                                  Paths                                              Reason
+========================================== ================================================== ==================================================
+``set_max_delay`` 941 ps,                  ``rst_n``, ``presetn`` to every register data pin  asynchronous at the pins; one ``clk`` period
+``set_false_path -hold``                                                                      bounds the wire into the first synchronizer stage
+                                                                                              and, through the ``test_mode`` bypass, into every
+                                                                                              reset register, and there is no hold relation
+``set_max_delay`` 941 ps,                  ``pclk`` to ``clk``: commit and clear requests     the data is held while the request is high, and
+``set_false_path -hold``                   into the synchronizers, and the shadow and clear   one ``clk`` period keeps it ahead of the two
+                                           mask that the synchronized request qualifies       synchronizer stages; the clocks are asynchronous
+``set_max_delay`` 941 ps,                  ``clk`` to ``pclk``: acknowledges, error flags,    levels into two-stage synchronizers, and one
+``set_false_path -hold``                   busy and configured                                ``clk`` period is far inside the ``pclk`` period
+``set_case_analysis``                      ``scan_en`` and ``test_mode``, 0 in ``func`` and   static within each mode
+                                           1 in ``shift``
+``set_timing_derate`` 0.90 / 1.10          fakeram cells                                      their Liberty view is typical-only
+========================================== ================================================== ==================================================
+
+The crossings that sign-off checks structurally are the two reset synchronizers, the four-phase commit and clear
+handshakes, the status levels into their synchronizers, and the shadow range table and clear mask, which are frozen
+from the request to its acknowledge. The scan ports are declared as inserted at layout, since the chains are stitched
+after synthesis.
+
+Resets and start-up
+-------------------
+
+Both resets are active low and asynchronous at the pins. Each is synchronized in its own domain by two stages.
+
+=============== ============ ======================================
+Reset           Domain       Minimum length
+=============== ============ ======================================
+``rst_n``       ``clk``      48 ``clk`` cycles and 4 ``pclk`` cycles
+``presetn``     ``pclk``     4 ``pclk`` cycles
+=============== ============ ======================================
+
+- The minimum length of ``rst_n`` covers the synchronizers in both directions, so ``config_lost`` is set for every
+  pixel-domain reset while ``pclk`` runs.
+- ``apb_pready`` is low during the APB-domain reset and rises two ``pclk`` cycles after the synchronized reset ends.
+  ``s_axis_tready`` and ``m_axis_tvalid`` are low during the pixel-domain reset.
+
+After power-up, software programs ``CONTROL`` and ``RANGE0`` to ``RANGE3``, writes ``COMMIT`` = 1 and polls until
+``COMMIT.pending`` reads 0. The commit needs no pixel traffic, and a stripe started after that uses the new settings.
+If ``STATUS.config_lost`` reads 1, the pixel domain has been reset and software commits again.
+
+Scan
+----
+
+In shift both clocks run at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1, which also takes each reset from its
+pin in place of its synchronizer. In functional mode both pins are 0. The fakerams' chip enables are held low while
+``scan_en`` is 1.
+
+================ ===================== ======== ======================================
+Chain            Ports                 Clock    Length (flops)
+================ ===================== ======== ======================================
+0                ``scan_in[0]``,       ``clk``  576
+                 ``scan_out[0]``
+1 to 13          ``scan_in[n]``,       ``clk``  573 each
+                 ``scan_out[n]``
+14               ``scan_in[14]``,      ``clk``  561
+                 ``scan_out[14]``
+15               ``scan_in[15]``,      ``pclk`` 195
+                 ``scan_out[15]``
+================ ===================== ======== ======================================
+
+- The 16 chains hold all 8,781 scan flops. A load takes 576 shift cycles (5.76 us at 100 MHz).
+- Every scan flop (``SDFH``) has only an inverted output, so each chain inverts at every flop. Chains 1 to 15 have an
+  odd length and invert from ``scan_in`` to ``scan_out``, and chain 0 does not.
+- The order of every chain is in ``scan_chains.txt`` of the build, which the shift simulation of the routed netlist
+  follows.
+
+Bit-slice placement
+-------------------
+
+``flow/scripts/slices.tcl`` places the stacks' read registers and the lanes' window, product and row-sum registers
+at fixed sites before global placement and records each site in the database. ``report_slices`` gives the count of
+each group and the worst distance from its site, and fails above 1 um. Its report of the final layout:
+
+::
+
+    group        registers
+    lane0        702
+    lane1        702
+    det_read     64
+    g1_read      48
+    g2_read      48
+    in_read      120
+    total        1684
+    worst displacement 0.000 um (g_lane\[0\].u_lane.g_set\[0\].image_window\[0\]$_DFF_P_)
+
+Estimates
+---------
+
+The fakeram Liberty views are typical-only, and the constraints derate the macros by 10% each way to cover that.
+Every figure whose path passes through a fakeram is therefore an estimate:
+
+- setup and hold of the paths into and out of the four macros, and so the block's setup slack of +16.6 ps at SS when
+  it is set by such a path;
+- the fakeram share of the power (28.0 mW) and the static IR drop, which rest on the specification's macro power of
+  3 mW for each 256x64 and 5 mW for each 256x128;
+- the model arcs of any port whose path reaches a macro.
+
+The clock insertion delays do not depend on the fakeram views. Whether a port path in the table above reaches a macro
+was not checked.
