@@ -245,6 +245,21 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
 	exit $$status
 
+# Report excerpts for the run records: the five worst setup paths at SS and
+# hold paths at FF of the final layout, and its hold buffers by class with
+# their slack before repair (build/narooma_vnf/6_final.paths_*, .hold_classes)
+.PHONY: path-report hold-classes
+
+path-report:
+	for corner in slow fast; do \
+	  DB=$(FINAL_DB) SPEF=$(BUILD)/6_final.spef CORNER=$$corner SIGNOFF_MODE=func REPORT=$(BUILD)/6_final.paths_$$corner \
+	    $(FLOW_ENV) $(OPENROAD) scripts/path_report.tcl || exit 1; \
+	done
+
+hold-classes:
+	DB=$(FINAL_DB) SPEF=$(BUILD)/6_final.spef SCAN_CHAINS=$(BUILD)/scan_chains.txt REPORT=$(BUILD)/6_final.hold_classes \
+	  $(FLOW_ENV) $(OPENROAD) scripts/hold_classes.tcl
+
 # The committed picture of the placed block (doc/layout.png)
 layout-image:
 	DB=$(CHECK_DB) BOXES=$(BUILD)/instance_boxes.txt $(OPENROAD) scripts/instance_boxes.tcl
