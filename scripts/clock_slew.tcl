@@ -1,4 +1,5 @@
 source flow/scripts/platform.tcl
+source flow/scripts/timing_report.tcl
 
 # LIMIT
 # 60 ps at every pin of the clock tree: buffers, clock gates and clock pins
@@ -17,33 +18,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 
-# CLOCK TREE PINS
-# Every pin from the clock ports down to the register and macro clock pins,
-# through any cell that is not a register or a macro, so that a delay cell or
-# a gate in the tree cannot hide the pins behind it. A clock gate passes the
-# clock from its CLK pin only.
 set block [ord::get_db_block]
-set pins {}
-set visited {}
-set nets [lmap port {clk pclk} {[$block findBTerm $port] getNet}]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    if {[dict exists $visited $net]} continue
-    dict set visited $net 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ASYNC)} $master]} continue
-      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-      }
-    }
-  }
-  set nets $next
-}
+set pins [clock_tree_pins $block]
 
 set worst 0.0
 set worst_pin ""

@@ -1,3 +1,18 @@
+# STAGE START
+# The database, the Liberty of the corners named, the constraints and the
+# repair settings that every stage after placement starts from
+proc open_stage {db corners {tree_built 0}} {
+  read_db $db
+  read_kit_libraries $corners
+  if {$tree_built} { set ::clock_tree_built 1 }
+  read_constraints $::env(SDC)
+  setup_kit_timing
+  set_signal_layers
+  set_dont_use $::dont_use_cells
+  set_max_fanout $::flow_max_fanout [current_design]
+  return [ord::get_db_block]
+}
+
 # CONSTRAINTS
 # The SDC must name nothing that is missing, and check_setup must find every
 # endpoint constrained and every register clocked.

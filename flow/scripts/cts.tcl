@@ -8,15 +8,8 @@ source flow/scripts/scan_order.tcl
 source scripts/measure.tcl
 source $::env(OUTLINE)
 
-read_db $build/6_place.odb
-set block [ord::get_db_block]
+set block [open_stage $build/6_place.odb {slow fast}]
 set dbu [$block getDbUnitsPerMicron]
-read_kit_libraries {slow fast}
-read_constraints $::env(SDC)
-setup_kit_timing
-set_signal_layers
-set_dont_use $dont_use_cells
-set_max_fanout $flow_max_fanout [current_design]
 
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The tree routes on M4 to M7,
@@ -77,8 +70,14 @@ proc driver_of {net} {
 
 # MACROS ON THE REGISTER TREE
 # Each macro gets a leaf buffer of its own beside its clock pin, a copy of the
-# ungated leaf buffer nearest the pin and driven from the same net, so that it
-# sits at the depth of the registers and adds no load to their leaf.
+# ungated leaf buffer nearest the pin, so that it adds no load to the
+# registers' leaves. The copy hangs two levels above that leaf, which clocks
+# the macro about 30 ps before the registers at FF (about 50 ps at SS): the
+# fakeram inputs need 50 ps of hold, and took 1,503 of the 4,375 hold buffers
+# of the layout of d13cf97 with the macros at the registers' depth. That
+# layout had 289 ps of setup slack into the macros and 123 ps of hold slack
+# out of them at SS, so the macros stay out of the balance below.
+set macro_advance_levels 2
 set leaves {}
 foreach inst $ungated {
   set leaf [driver_of [[$inst findITerm CLK] getNet]]
@@ -98,7 +97,13 @@ foreach iterm $macro_pins {
   }
   set macro [$iterm getInst]
   set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_[llength $macro_leaves]]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set source [[$best findITerm A] getNet]
+  for {set level 0} {$level < $macro_advance_levels} {incr level} {
+    set above [driver_of $source]
+    if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} break
+    set source [[$above findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $source
   set net [odb::dbNet_create $block clknet_macro_[llength $macro_leaves]]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -106,15 +111,9 @@ foreach iterm $macro_pins {
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   lappend macro_leaves $iterm
-  puts [format "clock tree: %s/clk on a copy of %s, %.1f um away" [$macro getName] [$best getName] \
-    [expr {$nearest / double($dbu)}]]
+  puts [format "clock tree: %s/clk on a copy of %s, %.1f um away, %d levels above it" [$macro getName] [$best getName] \
+    [expr {$nearest / double($dbu)}] $level]
 }
-
-# LONG CLOCK WIRES
-# The 209 ungated registers are spread over the whole die, so their tree has
-# trunk wires of up to 100 um. Wires over 50 um are buffered. Buffering every
-# wire over 35 um met the slew too, but added 80 ps of latency in the trunk.
-repair_clock_nets -max_wire_length 50
 
 # LONG LEAVES
 # Some registers of a gate lie on both sides of a macro (lane 0's divider
@@ -135,6 +134,38 @@ proc centre_leaf {leaf} {
   $leaf setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
 }
 
+# Moves half of a net's sinks, split along the longer side of their box, to a
+# copy of the driver that hangs on the driver's own input net
+proc split_sinks {driver sinks name} {
+  set block [ord::get_db_block]
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}}} $axis] $sinks]
+  set half [lrange $ordered [expr {[llength $ordered] / 2}] end]
+  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set branch [odb::dbNet_create $block clknet_$name]
+  $branch setSigType CLOCK
+  [$copy findITerm Y] connect $branch
+  foreach iterm $half {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+proc sink_span {sinks} {
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 set split_span [expr {round(40 * $dbu)}]
 set split_count 0
 foreach net [$block getNets] {
@@ -142,27 +173,8 @@ foreach net [$block getNets] {
   set leaf [driver_of $net]
   if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
   set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
-  if {[llength $sinks] < 4} continue
-  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $split_span} continue
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set ordered [lsort -command [list apply {{axis a b} {
-    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}}} $axis] $sinks]
-  set half [lrange $ordered [expr {[llength $ordered] / 2}] end]
-  set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$split_count]
-  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-  set branch [odb::dbNet_create $block clknet_split_$split_count]
-  $branch setSigType CLOCK
-  [$copy findITerm Y] connect $branch
-  foreach iterm $half {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  $copy setPlacementStatus PLACED
-  centre_leaf $copy
+  if {[llength $sinks] < 4 || [sink_span $sinks] <= $split_span} continue
+  centre_leaf [split_sinks $leaf $sinks split_$split_count]
   incr split_count
 }
 foreach net [$block getNets] {
@@ -175,26 +187,141 @@ foreach net [$block getNets] {
 }
 puts "clock tree: $split_count long leaves split"
 
+# LONG CLOCK WIRES
+# The 209 ungated registers are spread over the whole die, so their tree has
+# trunk wires of up to 100 um. Wires over 50 um are buffered. Buffering every
+# wire over 35 um met the slew too, but added 80 ps of latency in the trunk.
+# This runs after the leaf buffers have moved, since the wire into a centred
+# leaf can be the longest of its branch.
+repair_clock_nets -max_wire_length 50
+detailed_placement
+
 # CLOCK GATES BESIDE THEIR TREES
-# An ICGx1 cannot drive a wire, so each gate moves next to the buffer that
-# roots the tree behind it, and the strong leaf above takes the wire instead.
+# The builder puts the root buffer of a gated tree at the middle of its sinks.
+# That spot can lie on a macro, and legalizing then took the gate of
+# g_chroma[13] and its root buffer 37 um apart, a wire that an ICGx1 drives at
+# 90 ps at SS. The roots were legalized above, so they are held while each gate
+# moves beside its root.
+set gate_roots {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] \
     {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
-  lassign [[lindex $loads 0] getLocation] x y
-  $inst setLocation [expr {max([[$block getCoreArea] xMin], $x - [[$inst getMaster] getWidth])}] $y
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    dict set gate_roots $inst [lindex $loads 0]
+  }
 }
-detailed_placement
+proc place_gates_beside_roots {block gate_roots} {
+  set core [$block getCoreArea]
+  dict for {gate root} $gate_roots {
+    lassign [$root getLocation] x y
+    set width [[$gate getMaster] getWidth]
+    if {$x - $width < [$core xMin]} {
+      $gate setLocation [expr {$x + [[$root getMaster] getWidth]}] $y
+    } else {
+      $gate setLocation [expr {$x - $width}] $y
+    }
+  }
+  foreach root [dict values $gate_roots] { $root setPlacementStatus LOCKED }
+  detailed_placement
+  foreach root [dict values $gate_roots] { $root setPlacementStatus PLACED }
+}
+place_gates_beside_roots $block $gate_roots
+
+set_propagated_clock [all_clocks]
+
+# OVERLOADED TREE NETS
+# A root buffer can drive sinks spread over a gate's whole region (g_third[5]:
+# eight buffers over 65 um, 60 ps at SS after routing). Every tree buffer whose
+# own output exceeds 30 ps at SS with placement parasitics is split in two,
+# with the copy of the buffer beside it, so that the depth stays the same and
+# the gate above sees one more buffer input. A copy halves the load of each
+# output but leaves the wire to the farthest sink as it is, so the output slew
+# is the measure and not the slew at the sinks.
+set tree_slew_ps 30.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set overloaded {}
+  foreach inst [clock_tree_cells $block] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] < 2} continue
+    set slew [get_property [get_pins "[$inst getName]/Y"] slew_max]
+    if {$slew > $tree_slew_ps} { lappend overloaded [list $inst $sinks $slew] }
+  }
+  foreach entry $overloaded {
+    lassign $entry driver sinks slew
+    split_sinks $driver $sinks split_$split_count
+    puts [format "clock tree: %s split, %d sinks, output at %.1f ps" [$driver getName] [llength $sinks] $slew]
+    incr split_count
+  }
+  if {![llength $overloaded]} break
+  foreach root [dict values $gate_roots] { $root setPlacementStatus LOCKED }
+  detailed_placement
+  foreach root [dict values $gate_roots] { $root setPlacementStatus PLACED }
+}
+
+# GATE SIZE
+# The wire from a gate to its root stays short, but the roots differ in load
+# once split. A gate whose root input exceeds 40 ps at SS with placement
+# parasitics takes the next ICG size (ICGx2, ICGx3 and ICGx4 drive about two,
+# three and four times the ICGx1 load at the same slew), until it meets that.
+set gate_slew_ps 40.0
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4}
+for {set pass 0} {$pass < [llength $gate_sizes]} {incr pass} {
+  estimate_parasitics -placement
+  set resized 0
+  dict for {gate root} $gate_roots {
+    set slew [get_property [get_pins "[$root getName]/A"] slew_max]
+    if {$slew <= $gate_slew_ps} continue
+    regexp {^(ICGx\d+)_(.*)$} [[$gate getMaster] getName] -> size flavour
+    set next [lindex $gate_sizes [expr {[lsearch $gate_sizes $size] + 1}]]
+    if {$next eq ""} continue
+    $gate swapMaster [[ord::get_db] findMaster ${next}_$flavour]
+    puts [format "clock tree: %s to %s, root input %.1f ps at SS" [$gate getName] $next $slew]
+    incr resized
+  }
+  if {!$resized} break
+  place_gates_beside_roots $block $gate_roots
+}
+
+# Largest distance from a gate to its root buffer. A gate stands beside its
+# root when the two are at most 5 um apart: one gate width plus a few sites
+# for legalizing among the neighbours. At that distance an ICGx1 adds less than
+# 1 fF of wire to the root's input (about 14 ps of slew at SS).
+set gate_distance_um 5.0
+proc worst_gate_distance {block gate_roots} {
+  set dbu [$block getDbUnitsPerMicron]
+  set worst 0.0
+  set worst_gate ""
+  dict for {gate root} $gate_roots {
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$root getLocation] root_x root_y
+    set distance [expr {(abs($gate_x - $root_x) + abs($gate_y - $root_y)) / double($dbu)}]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_gate [$gate getName]
+    }
+  }
+  return [list $worst $worst_gate]
+}
+lassign [worst_gate_distance $block $gate_roots] distance gate
+puts [format "clock tree: %d gates beside their roots, worst %.1f um (%s)" [dict size $gate_roots] $distance $gate]
 
 # BRANCH BALANCE
 # The builder balances the gated branches against each other only to some
-# 70 ps at the slow corner. A branch is a clock gate, or a leaf buffer of the
-# ungated tree or of a macro. Each branch whose sinks' mean arrival lies below
-# the latest branch gets as many buffers ahead of it as fit in the gap,
-# counting 18 ps for a BUFx2 (16 to 22 ps at the slow corner) so that no
-# branch passes the latest, and the gaps are measured again after each round.
+# 70 ps at the slow corner. A branch is a clock gate or a leaf buffer of the
+# ungated tree. Each branch whose sinks' mean arrival lies below the latest
+# branch gets a string of buffers ahead of it. The string is chosen from five
+# buffers whose delays differ by 2 to 3 ps, so that it fills the gap at SS and
+# at FF at once: the buffers scale differently between the corners (BUFx2 in
+# SLVT 1.61 times, in RVT 1.83 times). The choice minimizes the larger of the
+# SS and FF residuals, the FF one weighted by 1.7 so that both count alike,
+# and lets no branch pass the latest by more than 2 ps. Delays are the
+# Liberty's at 1.44 fF and 10 ps of input slew, and the gaps are measured
+# again after each round. A second round does the same for every leaf, which
+# takes out the spread that the builder leaves between the leaves of a gate.
 proc branch_entry {clock_pin} {
   set leaf [driver_of [$clock_pin getNet]]
   set inst $leaf
@@ -205,50 +332,156 @@ proc branch_entry {clock_pin} {
   return [$leaf findITerm A]
 }
 
-set_propagated_clock [all_clocks]
-set balance_step 18.0
-set balance_count 0
-for {set pass 0} {$pass < 4} {incr pass} {
-  estimate_parasitics -placement
-  set inserted 0
-  foreach clock {clk pclk} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    set branches {}
-    dict for {pin corners} $pins {
-      set entry [branch_entry [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]]
-      dict lappend branches $entry [sta::time_sta_ui [dict get $corners slow]]
-    }
-    if {$clock eq "clk"} {
-      foreach iterm $macro_pins {
-        set vertex [lindex [[get_pins "[[$iterm getInst] getName]/clk"] vertices] 0]
-        set time [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
-        dict lappend branches [branch_entry $iterm] [sta::time_sta_ui $time]
-      }
-    }
-    set means [dict map {entry times} $branches {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    dict for {entry mean} $means {
-      set inst [$entry getInst]
-      lassign [$inst getLocation] x y
-      for {set step 0} {$step < int(($latest - $mean) / $balance_step)} {incr step} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list "[$inst getName]/[[$entry getMTerm] getName]"] \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name clkbuf_balance_$balance_count -net_name clknet_balance_$balance_count
-        incr balance_count
-        incr inserted
-      }
-    }
-    puts [format "branch balance pass %d: %s has %d branches, latest %.1f ps" $pass $clock [dict size $means] $latest]
-  }
-  puts "branch balance pass $pass: $inserted buffers"
-  if {!$inserted} break
+set balance_cells {
+  BUFx3_ASAP7_75t_SL {15.4 9.9}
+  BUFx2_ASAP7_75t_SL {17.3 10.8}
+  BUFx3_ASAP7_75t_L  {18.3 11.1}
+  BUFx2_ASAP7_75t_L  {20.6 12.1}
+  BUFx2_ASAP7_75t_R  {26.3 14.4}
 }
+set fast_weight 1.7
+set overshoot_ps 2.0
+
+# Every multiset of n balance cells, as lists of cell names
+proc balance_strings {cells n} {
+  if {$n == 0} { return [list {}] }
+  set strings {}
+  set names [dict keys $cells]
+  foreach shorter [balance_strings $cells [expr {$n - 1}]] {
+    set first [expr {[llength $shorter] ? [lsearch $names [lindex $shorter end]] : 0}]
+    foreach name [lrange $names $first end] { lappend strings [concat $shorter [list $name]] }
+  }
+  return $strings
+}
+
+proc best_string {cells gap_slow gap_fast} {
+  global fast_weight overshoot_ps
+  set best {}
+  set best_cost [expr {max($gap_slow, $fast_weight * $gap_fast)}]
+  for {set n 1} {$n <= int($gap_slow / 15.4) + 1} {incr n} {
+    foreach string [balance_strings $cells $n] {
+      set slow [tcl::mathop::+ {*}[lmap name $string {lindex [dict get $cells $name] 0}]]
+      set fast [tcl::mathop::+ {*}[lmap name $string {lindex [dict get $cells $name] 1}]]
+      if {$slow > $gap_slow + $overshoot_ps || $fast > $gap_fast + $overshoot_ps} continue
+      set cost [expr {max(abs($gap_slow - $slow), $fast_weight * abs($gap_fast - $fast))}]
+      if {$cost < $best_cost - 0.5} {
+        set best $string
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
+# A sink on a net that also drives tree cells hangs on the trunk, not on a
+# leaf, and is balanced at its own clock pin.
+proc on_trunk {clock_pin} {
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# An entry behind another one, such as a gate in a gated tree or a leaf behind
+# a repeater of another leaf, moves with the one above it, so its sinks count
+# to the outermost entry. Balancing both would chase the latest upwards.
+proc outermost_entry {entry entries} {
+  set outermost $entry
+  set net [$entry getNet]
+  while {$net ne "NULL"} {
+    set inst [driver_of $net]
+    if {$inst eq "" || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} break
+    set above [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    if {[dict exists $entries $above]} { set outermost $above }
+    set net [$above getNet]
+  }
+  return $outermost
+}
+
+# Balances the branches, or each leaf of them, against the latest. A leaf
+# entry is the input of the leaf buffer, so that a leaf round also takes out
+# the spread that the builder leaves between the leaves of one gate.
+proc balance_clock {level passes} {
+  global balance_cells balance_count dbu
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    set inserted 0
+    foreach clock {clk pclk} {
+      lassign [::clock_arrival::measure $clock] name pins means
+      set clock_pins {}
+      dict for {pin corners} $pins {
+        dict set clock_pins [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK] [lmap corner {slow fast} {sta::time_sta_ui [dict get $corners $corner]}]
+      }
+      set entry_of {}
+      dict for {clock_pin times} $clock_pins {
+        if {[on_trunk $clock_pin]} {
+          dict set entry_of $clock_pin $clock_pin
+        } elseif {$level eq "leaf"} {
+          dict set entry_of $clock_pin [[driver_of [$clock_pin getNet]] findITerm A]
+        } else {
+          dict set entry_of $clock_pin [branch_entry $clock_pin]
+        }
+      }
+      set entries {}
+      foreach entry [dict values $entry_of] { dict set entries $entry 1 }
+      set branches {}
+      dict for {clock_pin times} $clock_pins {
+        dict lappend branches [outermost_entry [dict get $entry_of $clock_pin] $entries] $times
+      }
+      set means [dict map {entry times} $branches {
+        lmap index {0 1} {expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time $index}]] / [llength $times]}}
+      }]
+      set latest_slow [tcl::mathfunc::max {*}[lmap mean [dict values $means] {lindex $mean 0}]]
+      set latest_fast [tcl::mathfunc::max {*}[lmap mean [dict values $means] {lindex $mean 1}]]
+      if {[info exists first_latest($clock)] && $latest_slow > $first_latest($clock) + 10.0} {
+        error [format "%s balance: the latest %s arrival rose from %.1f to %.1f ps" $level $clock $first_latest($clock) $latest_slow]
+      }
+      if {![info exists first_latest($clock)]} { set first_latest($clock) $latest_slow }
+      set residual 0.0
+      dict for {entry mean} $means {
+        lassign $mean slow fast
+        set string [best_string $balance_cells [expr {$latest_slow - $slow}] [expr {$latest_fast - $fast}]]
+        set inst [$entry getInst]
+        lassign [$inst getLocation] x y
+        foreach cell $string {
+          insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/[[$entry getMTerm] getName]"] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clkbuf_balance_$balance_count -net_name clknet_balance_$balance_count
+          incr balance_count
+          incr inserted
+        }
+        set residual [expr {max($residual, $latest_slow - $slow)}]
+      }
+      puts [format "%s balance pass %d: %s has %d entries, latest %.1f ps at SS and %.1f ps at FF, widest gap %.1f ps at SS" \
+        $level $pass $clock [dict size $means] $latest_slow $latest_fast $residual]
+    }
+    puts "$level balance pass $pass: $inserted buffers"
+    if {!$inserted} break
+  }
+}
+
+set balance_count 0
+balance_clock branch 4
+balance_clock leaf 3
+foreach root [dict values $gate_roots] { $root setPlacementStatus LOCKED }
 detailed_placement
+foreach root [dict values $gate_roots] { $root setPlacementStatus PLACED }
 
 # SCAN ORDER
 # Before hold repair, so that the chains take buffers only where they change
-# leaf. The chain list for the scan shift simulation is written again.
-scan_order_by_leaf $block $scan_chains $scan_first_stages $build/scan_chains.txt
+# leaf. Each chain visits its leaves from the latest clock arrival at FF to the
+# earliest, so that every link between leaves is captured no later than it is
+# launched. The chain list for the scan shift simulation is written again.
+estimate_parasitics -placement
+set leaf_arrival {}
+foreach clock {clk pclk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {pin corners} $pins {
+    dict lappend leaf_arrival [[[[sta::sta_to_db_pin $pin] getInst] findITerm CLK] getNet] [dict get $corners fast]
+  }
+}
+set leaf_arrival [dict map {leaf times} $leaf_arrival {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+scan_order_by_leaf $block $scan_chains $scan_first_stages $build/scan_chains.txt $leaf_arrival
 
 # TIMING AFTER THE TREE
 # The port budgets count from the registers' mean arrival, so the constraints
@@ -265,6 +498,10 @@ repair_clocked
 
 # LEGALIZE
 legalize_around_tree $block
+lassign [worst_gate_distance $block $gate_roots] distance gate
+if {$distance > $gate_distance_um} {
+  error [format "clock tree: %s stands %.1f um from its root buffer, over %.1f um" $gate $distance $gate_distance_um]
+}
 optimize_mirroring
 global_connect
 check_placement -verbose

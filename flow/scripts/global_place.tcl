@@ -5,14 +5,7 @@ source flow/scripts/scan.tcl
 source flow/scripts/slice_report.tcl
 source $::env(OUTLINE)
 
-read_db $build/4_slices.odb
-set block [ord::get_db_block]
-read_kit_libraries slow
-read_constraints $::env(SDC)
-setup_kit_timing
-set_signal_layers
-set_dont_use $dont_use_cells
-set_max_fanout $flow_max_fanout [current_design]
+set block [open_stage $build/4_slices.odb slow]
 
 # PLACEMENT
 # A first pass without the pins lets them follow their cells, then the

@@ -6,15 +6,7 @@ source flow/scripts/repair.tcl
 source scripts/measure.tcl
 source $::env(OUTLINE)
 
-read_db $build/7_cts.odb
-set block [ord::get_db_block]
-read_kit_libraries {slow fast}
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-setup_kit_timing
-set_signal_layers
-set_dont_use $dont_use_cells
-set_max_fanout $flow_max_fanout [current_design]
+set block [open_stage $build/7_cts.odb {slow fast} 1]
 
 # LAYER ADJUSTMENTS
 # The share of each layer's tracks that global routing leaves to the detailed

@@ -4,14 +4,7 @@ source flow/scripts/slice_report.tcl
 source scripts/measure.tcl
 source $::env(OUTLINE)
 
-read_db $build/5_global_place.odb
-set block [ord::get_db_block]
-read_kit_libraries slow
-read_constraints $::env(SDC)
-setup_kit_timing
-set_signal_layers
-set_dont_use $dont_use_cells
-set_max_fanout $flow_max_fanout [current_design]
+set block [open_stage $build/5_global_place.odb slow]
 
 # REPAIR
 estimate_parasitics -placement

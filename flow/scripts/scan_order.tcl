@@ -3,9 +3,11 @@
 # their links join flops on different leaves of the tree, often behind
 # different clock gates, with up to 30 ps of skew at FF. Each such link then
 # needs a string of hold buffers. Once the tree is built, every chain keeps its
-# flops but visits them leaf by leaf: the leaves in the order of their flops'
-# mean place on the old chain, the flops of a leaf in their old order. A first
-# synchronizer stage keeps its second stage right behind it.
+# flops but visits them leaf by leaf, the flops of a leaf in their old order. A
+# first synchronizer stage keeps its second stage right behind it. The leaves
+# follow their clock arrival from the latest to the earliest, so that a link
+# between leaves never captures later than it launches (leaf_arrival: leaf net
+# to its flops' mean arrival at FF).
 
 # Flop whose SI pin is on a net, through buffers where allowed (the scan_in
 # port buffer)
@@ -56,7 +58,7 @@ proc scan_order_tail {block chain last} {
   error "scan_order: scan_out\[$chain\] is not driven from [$last getName]"
 }
 
-proc scan_order_by_leaf {block chains first_stages report_file} {
+proc scan_order_by_leaf {block chains first_stages report_file leaf_arrival} {
   set report [open $report_file w]
   set links_before 0
   set links_after 0
@@ -79,11 +81,11 @@ proc scan_order_by_leaf {block chains first_stages report_file} {
     }
     set order {}
     dict for {leaf members} $units {
-      set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
-      lappend order [list $mean $members]
+      if {![dict exists $leaf_arrival $leaf]} { error "scan_order: no clock arrival for leaf [$leaf getName]" }
+      lappend order [list [dict get $leaf_arrival $leaf] $members]
     }
     set ordered {}
-    foreach entry [lsort -real -index 0 $order] {
+    foreach entry [lsort -real -decreasing -index 0 $order] {
       foreach member [lindex $entry 1] { lappend ordered {*}[lindex $member 1] }
     }
     if {[llength $ordered] != [llength $flops]} { error "scan_order: chain $chain lost flops" }

@@ -30,6 +30,9 @@ proc report_timing_figures {block channel} {
     }
   }
 
+  lassign [worst_clock_slew $block] slew pin over
+  puts $channel [format "clock tree slew: worst %.1f ps at %s, %d pins over 60 ps (slowest corner loaded)" $slew $pin $over]
+
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [get_pins [$inst getName]/clk]
@@ -39,4 +42,50 @@ proc report_timing_figures {block channel} {
     }
     puts $channel "[$inst getName]/clk at [join $figures {, }]"
   }
+}
+
+# CLOCK TREE PINS
+# Every pin from the clock ports down to the register and macro clock pins,
+# through any cell that is not a register or a macro, so that a delay cell or
+# a gate in the tree cannot hide the pins behind it. A clock gate passes the
+# clock from its CLK pin only.
+proc clock_tree_pins {block} {
+  set pins {}
+  set visited {}
+  set nets [lmap port {clk pclk} {[$block findBTerm $port] getNet}]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $visited $net]} continue
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ASYNC)} $master]} continue
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+# Worst slew over the clock tree pins, and how many exceed 60 ps
+proc worst_clock_slew {block} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach name [clock_tree_pins $block] {
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $name
+    }
+    if {$slew > 60.0} { incr over }
+  }
+  return [list $worst $worst_pin $over]
 }
