@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was read against the requirements by engineers who had no part in it. Each finding below came with a concrete
-failing case, and the plan was changed as the table says. The last column names the test or run that shows the fix,
-or says that it does not exist yet.
+Each finding of the design review came with a concrete failing case against the plan, and the plan was changed as the
+table says. The last column names the test or run that shows the fix.
 
 ======= ========= ====================================================== ====================================================== ==================================================
 Finding Severity  Failing case                                           Fix                                                    Covered by
@@ -27,13 +26,13 @@ R4      medium    A ``clk`` reset alone left the active table at its     Both ba
                   lost commit as done.
 R5      medium    Yv = 0 and Yf = 0 gave q = 2047, so a black pixel      q = 512 when Yv and Yf are both 0. q = 2047 stays for  Model test ``test_black_pixel_keeps_chroma``;
                   with C = 520 came out at 544.                          Yv = 0 with Yf > 0.                                    bench run ``content``.
-R6      medium    0.15 um2 a cell underestimated the area: 12,000 scan   The outline is sized from the summed cell area of the  Utilization check over the L core in CI.
+R6      medium    0.15 um2 a cell underestimated the area: 12,000 scan   The outline is sized from the summed cell area of the  ``make check-floorplan`` in CI (utilization).
                   flops at 0.3645 um2 alone fill 58% of that budget, so  scan-swapped netlist.
                   the first floorplan would start near 58%.
 R7      medium    DET's top 30 pins lie above the foot. With its pin     DET stands at least 5 um west of the notch line over   Floorplan check in CI (setback). Global route at
                   edge on the notch line they could neither be reached   its full height.                                       DET without overflow, and detailed route with no
                   nor given hold buffers.                                                                                       marker at DET (runs/scan_order_and_eco.rst).
-R8      note      The size ceiling of 100,000 cells lets synthesis       No change. ``LANES`` is set to the value nearer         Trial-synthesis run record.
+R8      note      The size ceiling of 100,000 cells lets synthesis       No change. ``LANES`` is set to the value nearer         runs/trial_synthesis.rst
                   reach 150,000 cells unnoticed.                         50,000 cells, and the README reports the synthesized
                                                                          and placed counts.
 R9      note      The throughput goal has 0.07% margin. One idle slot    The sequencer accepts a beat in every slot in which    Bench run ``workload``, ``FIGURE mpixel_per_s``.
