@@ -256,33 +256,43 @@ TritonCTS builds from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` with its root in t
 ``BUFx4`` driver sees only a short wire. The clock wires are estimated as M5 (``set_wire_rc -clock``), since the tree
 routes on M4 to M7 and M5 has 19 ohm/um against the platform's 51.
 
-- The 149 clock gates are sinks of the top tree, each with its own tree below it. An ``ICGx1`` cannot drive a wire, so
-  each gate moves next to the buffer that roots the tree behind it, and the leaf above it takes the wire instead.
+- The 149 clock gates are sinks of the top tree, each with its own tree below it. The tree builder puts each root
+  buffer at the middle of its gate's sinks, which can lie on a macro. The stage legalizes the roots first, holds them,
+  and moves each gate beside its root, and it stops when a gate ends more than 5 um from its root (one gate width
+  and a few sites, under 1 fF of wire on an ``ICGx1``). A gate whose root input passes 40 ps at SS with placement
+  parasitics takes the next size, up to ``ICGx4``.
 - The fakeram clock pins leave ``clk`` before the tree is built. Left to the tree builder, the macros get a tree of
-  their own that clocks them well before the registers. Afterwards each macro gets a copy of the ungated leaf buffer
-  nearest its pin, driven from the same net, so that it sits at the registers' depth.
-- Trunk wires over 50 um are buffered (``repair_clock_nets``). A leaf net whose registers spread over more than
-  40 um (lane 0's divider lies on both sides of G2 and DET) is split in two halves along its longer side, the second
-  half gets a copy of the leaf buffer, and every leaf buffer moves to the middle of its registers.
+  their own. Afterwards each macro gets a copy of the ungated leaf buffer nearest its pin, hung two levels above that
+  leaf. The macros are then clocked 85 to 140 ps before the registers at SS and 47 to 80 ps at FF, which meets the
+  fakerams' 50 ps of input hold without buffers. The d13cf97 layout, with the macros at the registers' depth, had
+  289 ps of setup slack into the macros and 123 ps of hold slack out of them at SS.
+- A leaf net whose registers spread over more than 40 um (lane 0's divider lies on both sides of G2 and DET) is split
+  in two halves along its longer side, the second half gets a copy of the leaf buffer, and every leaf buffer moves to
+  the middle of its registers. Trunk wires over 50 um are buffered after that (``repair_clock_nets``), since the
+  move makes the wire into a leaf its branch's longest.
+- A tree buffer whose own output passes 30 ps at SS is split, the copy beside it, so that the depth stays the same.
+  One root fed eight buffers over 65 um in ``g_third[5]`` and reached 60.3 ps at SS after routing.
 - Dummy loads are off, since the tree builder takes them from the fast corner's Liberty and stops (CTS-0118).
 
 Before the tree, the stage gives each constant input a tie cell of its own (synthesis left one ``TIELOx1`` for 95
 loads across the die, with a slew of 2.9 ns) and every port but the clocks a buffer, as sign-off asks.
 
-The tree builder leaves the branches about 70 ps apart at the slow corner. A branch is a clock gate, or a leaf buffer
-of the ungated tree or of a macro. Each branch whose sinks' mean arrival lies below the latest branch gets one
-``BUFx2`` ahead of it for every 18 ps of the gap, and the gaps are measured again after each round. On the run of
-commit a014574 the four rounds added 440 buffers (369, 29, 20 and 22), and the registers' clock arrivals then spread
-over 50 ps at SS and 34 ps at FF. Most of that spread lies inside the branches, which the balance does not touch.
+The tree builder leaves the branches about 70 ps apart at the slow corner. A branch is a clock gate or a leaf buffer
+of the ungated tree. Each branch whose sinks' mean arrival lies below the latest gets a string of buffers ahead of
+it, chosen from ``BUFx3`` and ``BUFx2`` in SLVT, LVT and RVT (15.4 to 26.3 ps at SS, 9.9 to 14.4 ps at FF) so that
+it fills the gap at SS and FF at once, with the FF residual weighted by 1.7 and no branch more than 2 ps past the
+latest. A second round does the same for every leaf, since most of the spread lay inside the branches. An entry
+behind another one (a gate in a gated tree, a leaf behind a repeater of another leaf) counts to the outermost, and a
+register on a trunk net is balanced at its own clock pin. On the trial of runs/clock_tree_balance.rst this took the
+spread of the register clock arrivals from 33.7 to 23.4 ps at SS and from 26.4 to 13.9 ps at FF, for about 1,300
+balance buffers.
 
 The chains are stitched before the tree exists, so on the first routed run 5,794 of their 8,765 links joined flops on
-different leaves of the tree, many behind different clock gates, with up to 30 ps of skew at FF. A direct QN to SI
-link has about 13 ps of hold slack at FF between flops of one leaf, so every link across leaves took a string of hold
-buffers: 3,086 of the 6,529 hold buffers ended on an SI pin. ``scan_order_by_leaf`` (``flow/scripts/scan_order.tcl``)
-therefore runs after the tree and before any repair. Each chain keeps its flops but visits them leaf by leaf, the
-leaves in the order of their flops' mean place on the old chain and the flops of one leaf in their old order, and a
-first synchronizer stage keeps its second stage right behind it. On the same database this left 1,451 links across
-leaves. The chain list in ``scan_chains.txt`` is written again.
+different leaves of the tree, many behind different clock gates. ``scan_order_by_leaf`` (``flow/scripts/scan_order.tcl``)
+therefore runs after the balance and before any repair. Each chain keeps its flops but visits them leaf by leaf, the
+leaves from the latest clock arrival at FF to the earliest, so that no link between leaves captures later than it
+launches, and the flops of one leaf in their old order. A first synchronizer stage keeps its second stage right
+behind it. The chain list in ``scan_chains.txt`` is written again.
 
 Once the tree is built, ``::clock_tree_built`` is set and the constraints are read again, so that the port budgets
 count from the registers' mean arrival. The flow only then adds a false path from ``scan_en`` and ``test_mode`` to
@@ -294,9 +304,9 @@ more, because they moved most. Legalization then keeps
 the tree cells in place, apart from one that a resized bit-slice register has grown over.
 
 The project holds the slew at every pin of the tree to 60 ps at the slow corner (``scripts/clock_slew.tcl``), which
-leaves margin for the sign-off limit of 60 ps at the typical corner. The layout of commit a014574 met it (51.3 ps).
-On the signed-off layout of d13cf97 the clock gate of ``g_chroma[13]`` was legalized 37 um from the root buffer of
-its tree and drives that wire at 90.4 ps, so four pins miss it (listed in signoff/pending).
+leaves margin for the sign-off limit of 60 ps at the typical corner. Each stage's report gives the worst tree pin
+with its own parasitics. On the layout of d13cf97 the gate of ``g_chroma[13]`` stood 37 um from its root and drove
+that wire at 90.4 ps, which the gate placement above removes.
 
 Routing
 -------
@@ -370,21 +380,10 @@ power                        55.3 mW (fakerams 28.0 mW)       sign-off, power
 Hand-off
 --------
 
-``make handoff`` writes these views to ``build/narooma_vnf/handoff/``:
-
-=========================== ==================================================================================
-File                        Content
-=========================== ==================================================================================
-``narooma_vnf.gds``         the final layout, fakerams as empty cells
-``narooma_vnf.lef``         abstract (``write_abstract_lef -bloat_occupied_layers``)
-``narooma_vnf.v``           final netlist without taps, filler and decap cells
-``narooma_vnf_func.sdc``    functional constraints, port budgets resolved against the built tree
-``narooma_vnf_shift.sdc``   scan shift constraints, resolved the same way
-``narooma_vnf_slow.lib``    timing model at SS, 0.63 V, 100 C
-``narooma_vnf_fast.lib``    timing model at FF
-``narooma_vnf_typical.lib`` timing model at TT
-``narooma_vnf.spef``        extracted parasitics, the same at every corner
-=========================== ==================================================================================
+``make handoff`` writes the views to ``build/narooma_vnf/handoff/``: GDS, the abstract LEF with its obstructions cut
+back to the L, the netlist and the LVS netlist, an SDC for each mode, a timing model at SS, FF and TT, the SPEF and
+the bit-slice placement script with its report. ``make handoff-check`` reads each of them as an integrator would.
+The integration notes list the views, how each is made and what the check found.
 
 Each timing model is written in a session with its corner alone, because with several corners loaded the fast view
 takes the slow clock-to-output. The functional constraints are read without the inputs' driving cell, which the model
