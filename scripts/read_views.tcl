@@ -22,6 +22,11 @@ proc finish {name} {
   close $channel
 }
 
+# A database box in microns: x0 y0 x1 y1
+proc box_um {box dbu} {
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}
+}
+
 proc require {file} {
   if {![file readable $file]} { error "read_views: no view $file" }
   return $file
@@ -158,10 +163,7 @@ if {$view eq "lef"} {
   set layers {}
   foreach box [$master getObstructions] {
     set layer [[$box getTechLayer] getName]
-    set x0 [expr {[$box xMin] / double($dbu)}]
-    set y0 [expr {[$box yMin] / double($dbu)}]
-    set x1 [expr {[$box xMax] / double($dbu)}]
-    set y1 [expr {[$box yMax] / double($dbu)}]
+    lassign [box_um $box $dbu] x0 y0 x1 y1
     if {$x1 > $notch_x + 0.0005 && $y1 > $notch_y + 0.0005} {
       error "read_views: obstruction on $layer reaches into the notch ($x0 $y0 $x1 $y1)"
     }
@@ -187,10 +189,7 @@ if {$view eq "lef"} {
     foreach pin [$term getMPins] {
       foreach box [$pin getGeometry] {
         set layer [[$box getTechLayer] getName]
-        set x0 [expr {[$box xMin] / double($dbu)}]
-        set y0 [expr {[$box yMin] / double($dbu)}]
-        set x1 [expr {[$box xMax] / double($dbu)}]
-        set y1 [expr {[$box yMax] / double($dbu)}]
+        lassign [box_um $box $dbu] x0 y0 x1 y1
         if {[$term getSigType] in {POWER GROUND}} {
           dict incr supplies "$name [$term getSigType] $layer"
           continue
