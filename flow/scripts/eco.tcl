@@ -55,10 +55,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Hold keeps a small margin for the few picoseconds that the block loses in
-# flat timing at the top. Setup is repaired only where it fails.
-global_route -start_incremental
+# Fill comes out first, so that new and resized cells can take its place. Hold
+# keeps a small margin for the few picoseconds that the block loses in flat
+# timing at the top. Setup is repaired only where it fails.
 remove_fillers
+global_route -start_incremental
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -repair_tns 100
 }
@@ -81,6 +82,11 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 # NETS TO ROUTE AGAIN
 # Every signal net on a new, resized or moved cell, and every net that the
 # detailed router left a marker on
+proc destroy_wires {net} {
+  if {[$net getSigType] in {POWER GROUND}} return
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
 set changed {}
 set touched 0
 foreach inst [$block getInsts] {
@@ -106,42 +112,53 @@ foreach line [split [read $drc] \n] {
   }
 }
 close $drc
+set clock_nets 0
 dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
+  destroy_wires $net
 }
-puts $report "\n$touched cells new, resized or moved; [dict size $changed] nets routed again, $marker_nets of them for router markers"
+puts $report "\n$touched cells new, resized or moved; [dict size $changed] nets routed again, $marker_nets of them for router markers, $clock_nets clock nets"
 
 # ROUTE THE CHANGES
+# Fill goes back before the detailed route, as in the route stage, so that the
+# router sees the decap cells' M1 shapes around the new cells too.
 global_route -end_incremental -congestion_report_file $build/10_eco.congestion
-set fill_cells {}
-foreach vt $vt_tags {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
-  }
-}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# NON-DEFAULT RULES
+# Read back from the database, every shape of the clock nets' wires is checked
+# against the tree's double spacing, also where the router had accepted less
+# while routing them, such as beside the rails. That gave hundreds of
+# markers on nets that the router cannot rip up in its first three
+# iterations, each of which takes as long as a full pass, so the route never
+# converged. The rules come off for the route and go back on the nets after it.
+# The router then writes the clock wires with default-rule paths, their shapes
+# unchanged, and a clock net routed again here gets default spacing.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  lappend rules $net $rule
+  $net setNonDefaultRule NULL
+}
 
 # DETAILED ROUTE
 # A pin far from any change can be left without an access point in the
 # routed block, and the router then stops (DRT-1231). That pin's net loses its
 # wires and the route starts again. If the same pin stops it twice, every net
-# on its cell and on the cells beside it is routed again.
-proc destroy_wires {net} {
-  if {[$net getSigType] in {POWER GROUND}} return
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
+# on its cell and on the cells beside it is routed again. Every attempt costs
+# a pass over the whole block, so there are three at most.
+set route_iterations 10
 set stopped {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/10_eco.drc -verbose 1 -droute_end_iter 20} message]
+  set failed [catch {detailed_route -output_drc $build/10_eco.drc -verbose 1 -droute_end_iter $route_iterations} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} break
-  if {$attempt == 8 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error "eco: detailed route failed: $message"
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    utl::error DRT 9002 "the ECO route stopped in attempt $attempt: $message"
   }
   set slash [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
@@ -165,15 +182,19 @@ for {set attempt 1} {1} {incr attempt} {
   }
   lappend stopped $pin_name
 }
+foreach {net rule} $rules { $net setNonDefaultRule $rule }
 set markers [detailed_route_num_drvs]
-write_db $build/10_eco.odb
+
+# The database goes under a name of its own until the verdict below, and is
+# written before extraction, which drops the router's patches.
+file delete $build/10_eco.odb
+write_db $build/10_eco_routed.odb
 
 # CHECKS
 check_macros $block
 check_supplies $block
 
 # REPORT
-# The database is written above, since extraction drops the router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/10_eco_end.spef
@@ -184,10 +205,24 @@ puts $report "\nafter the ECO (extracted parasitics)"
 report_timing_figures $block $report
 puts $report "router markers $markers"
 report_cell_figures $block $report
-close $report
-puts [exec cat $build/10_eco.rpt]
 report_slices $block $build/10_eco.slices
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew input_pin} -digits 1 > $build/10_eco.hold
-if {$markers > 0} {
-  utl::warn DRT 9002 "the ECO route leaves $markers markers, see $build/10_eco.drc"
+
+# VERDICT
+# Hold counts at every corner and setup at the slow one, as in the check above.
+set hold [sta::worst_slack -min]
+set setup [sta::worst_slack -max -scene slow]
+set faults {}
+if {$markers > 0} { lappend faults "$markers router markers (see $build/10_eco.drc)" }
+if {$hold < 0} { lappend faults [format "hold WNS %.1f ps" $hold] }
+if {$setup < 0} { lappend faults [format "setup WNS %.1f ps at slow" $setup] }
+if {[llength $faults]} {
+  puts $report "\nECO FAILED: [join $faults {, }]"
+  close $report
+  puts [exec cat $build/10_eco.rpt]
+  utl::error DRT 9003 "the ECO leaves [join $faults {, }]; $build/10_eco_routed.odb kept for inspection"
 }
+puts $report "\nECO passed: no router marker, hold and setup met"
+close $report
+puts [exec cat $build/10_eco.rpt]
+file rename -force $build/10_eco_routed.odb $build/10_eco.odb

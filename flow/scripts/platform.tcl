@@ -11,6 +11,16 @@ foreach tag $vt_tags {
 set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $platform_dir/lef/fakeram_256x64.lef]
 set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram_256x64.lib]
 
+# Fill and decap cells of every Vt flavour
+set fill_cells {
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+  DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+  DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
+}
+
 # Liberty of one process corner (SS or FF) in every Vt flavour
 proc corner_libraries {process} {
   global platform_dir vt_names

@@ -10,12 +10,6 @@ set block [ord::get_db_block]
 # FILL
 # Every row is filled before detailed routing, decap cells included, so that
 # the router sees their M1 shapes.
-set fill_cells {}
-foreach vt $vt_tags {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
-  }
-}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
