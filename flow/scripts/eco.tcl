@@ -5,14 +5,7 @@ source flow/scripts/timing_report.tcl
 source scripts/measure.tcl
 source $::env(OUTLINE)
 
-read_db $build/9_route.odb
-set block [ord::get_db_block]
-read_kit_libraries {slow fast}
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-setup_kit_timing
-set_signal_layers
-set_dont_use $dont_use_cells
+set block [open_stage $build/9_route.odb {slow fast} 1]
 
 # EXTRACTED PARASITICS
 # The routed block is timed as sign-off times it, from its own extraction
@@ -29,7 +22,10 @@ report_timing_figures $block $report
 # unchanged, since every incremental route takes as long as the router's first
 # iterations on the whole block. The hold margin below applies only once a
 # repair runs.
-set hold_margin 3
+# A hold target above zero (ECO_HOLD_TARGET, in ps) sends a database that is
+# clean to the repair path as well, to try that path on a finished layout.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.0}]
+set hold_margin [expr {max(3.0, $hold_target)}]
 set markers_before 0
 if {[file exists $build/9_route.drc]} {
   set drc [open $build/9_route.drc]
@@ -38,7 +34,7 @@ if {[file exists $build/9_route.drc]} {
   }
   close $drc
 }
-if {[sta::worst_slack -min] >= 0 && [sta::worst_slack -max] >= 0 && $markers_before == 0} {
+if {[sta::worst_slack -min] >= $hold_target && [sta::worst_slack -max] >= 0 && $markers_before == 0} {
   puts $report "\nnothing to repair: the routed database is written unchanged"
   close $report
   puts [exec cat $build/10_eco.rpt]
