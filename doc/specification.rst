@@ -4,7 +4,7 @@ Narooma-VNF specification
 Narooma-VNF fuses the luma of a visible YCbCr stream with a co-sited near-infrared (NIR) stream in a 4K camera SoC.
 Both luma channels are split into base and detail by a three-iteration rolling guidance filter. The two detail layers
 are blended by their local variances, and the chroma is rescaled by the change in luma. The block is one flat ASAP7 hard
-macro, ``narooma_vnf``, with about 50,000 placed cells and four SRAM macros, closed at 0.941 ns (1.0625 GHz).
+macro, ``narooma_vnf``, with about 60,000 placed cells and four SRAM macros, closed at 0.941 ns (1.0625 GHz).
 
 The ports, registers and the outcome of every race at them are in the interface document (Narooma-VNF interface). The
 NumPy model in ``model/`` follows this document bit for bit, and the RTL follows the model.
@@ -241,3 +241,29 @@ RTL freeze
 The RTL is frozen at commit 262d8a2, the last commit that changed ``rtl/`` or ``sim/``. Any later change to it needs a
 reason from a report, a review or a failing test, and the commit names that reason. The outline in
 ``flow/outline.tcl`` is fixed from the same point and does not grow.
+
+One change has followed. Sign-off's rtl check found three registers with a constant input, which it could prove only
+by random cycles: bit 25 of the lane dividers' numerator, whose four 23-bit row sums stay below 2^25, and bit 9 of the
+ratio divider's first remainder, which a 19-bit numerator never sets. Commit 924c3e9 narrows the lane numerator to 25
+bits and registers only the remainder bits that the numerator can set. The function is unchanged.
+
+Size
+----
+
+The plan put the block at about 50,000 placed cells, which is the synthesized logic alone. The layout of commit
+a9a13d4 has 59,542 placed cells, taps, fill and macros aside:
+
+============================================== ========
+Cells                                          Count
+============================================== ========
+synthesized (54,058 before placement)          51,067
+timing and design repair buffers               2,899
+clock tree: trunk, leaves, balance and splits  2,691
+hold buffers                                   2,619
+port buffers and tie cells                     266
+total                                          59,542
+============================================== ========
+
+Placement and repair replace about 3,000 of the synthesized buffers with their own. The clock tree, the hold buffers
+and the port buffers were not in the first estimate, and they add some 10% to the synthesized count. The planned size
+is therefore about 60,000 placed cells, from a synthesized netlist of about 54,000.
