@@ -41,7 +41,10 @@ foreach clock {clk pclk} {
   if {![llength [get_clocks -quiet $clock]]} {
     error "clock_latency: the constraints define no clock $clock"
   }
-  set pins [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend pins $pin }
+  }
   if {![llength $pins]} {
     error "clock_latency: $clock reaches no register"
   }
