@@ -105,17 +105,50 @@ in the ECO's database, the two rerouted ones among them. The other 255 belong to
 shapes are the same, but the router wrote their paths without the rule, so 5,459 rule entries were dropped. The nets
 keep their rules, and the clock latencies above show no change in their extraction.
 
+A passing repair
+----------------
+
+The layout of a014574 cannot pass, so the stage ran once more on the signed-off routed database of d13cf97, whose
+hold at FF stands at +3.4 ps, with ``ECO_HOLD_TARGET=6``. That target sends a clean database to the repair path and
+repairs hold to 6 ps; the verdict still asks for 0. The script was the one of commit f65fd54, on 4 threads with
+jemalloc, as above. The stage inserted three hold buffers, and the router stopped twice on a pin without access
+point, far from them, before it routed::
+
+    3 cells new, resized or moved; 6 nets routed again, 0 of them for router markers, 0 clock nets
+    route attempt 1 stopped at g_lane\[1\].u_lane.g_row\[2\].middle\[20\]$_DFF_P_/SE without access, net5868 routed again
+    route attempt 2 stopped at u_chroma_rescaler...remainder_q\[9\]$_DFF_P_/SE without access, net6158 routed again
+    ...
+    router markers 0
+    ECO passed: no router marker, hold and setup met
+
+=============================== ======================= =======================
+Figure                          Routed, extracted       After the ECO
+=============================== ======================= =======================
+setup WNS at SS                 +16.6 ps                +16.6 ps
+hold WNS at FF                  +3.4 ps                 +5.3 ps
+hold WNS at SS                  +10.3 ps                +10.3 ps
+router markers                  0                       0
+cells                           60,224                  60,227
+stage runtime (4 threads)       n/a                     2,836 s
+peak memory                     n/a                     19.3 GiB
+=============================== ======================= =======================
+
+The third attempt's first iteration left 30 markers and the second none. Hold at FF reached 5.3 ps and not the
+6 ps that the repair aimed at, since the repair estimates the new buffers' wires before they are routed. The clock
+slew of that layout is unchanged (90.1 ps), as this run touches no clock net. Sign-off, the GDS and the own checks
+were not run on its result.
+
 Not checked
 -----------
 
-- A repair run that passes. The pass branch (``ECO passed``, ``10_eco.odb`` written) has not run, since this block
-  can't pass. The failure branch ran here. The pass-through ran again on this build's routed database without its
-  marker report: the same report as before and a byte-identical ``10_eco.odb``.
+- On a014574 only the failure branch could run. The pass branch ran on d13cf97 (above). The pass-through ran again
+  on a014574's routed database without its marker report: the same report as before and a byte-identical
+  ``10_eco.odb``.
 - The double spacing of the clock wires, which the router does not check in the ECO. The 60,115 wires of equal size
   were not decoded.
 - Whether sign-off or the DEF writer reads the dropped path rules. The final DEF of a014574 already holds 3,702
   ``TAPER`` paths.
-- Setup repair and the retry after DRT-1231, since neither was needed.
+- Setup repair, since no run needed it.
 - The Makefile's own settings: 8 threads and the default allocator. With the default allocator the router passed
   20 GiB at 30% of its first iteration on 4 threads, and the route stage of a014574 peaked at 22,135 MB on 8.
 - Sign-off, the GDS and the own checks on an ECO result.

@@ -25,4 +25,9 @@ Run Commit   Stage          Cells       WNS (ps)   TNS (ps)     Hold     Overflo
 9   d13cf97  clock tree     59,946      -2.9       -6.9         +9.1     n/a      n/a   n/a         G1 above G2
 9   d13cf97  global route   60,224      -13.6      -81.0        +10.8    0        n/a   8,457.8     G1 above G2
 9   d13cf97  sign-off       60,224      +16.6      0            +3.4     0        0     8,457.8     G1 above G2
+10  924c3e9  synthesis      54,058      n/a        n/a          n/a      n/a      n/a   7,059.4     Clock tree balance and hold buffers
+10  a9a13d4  placed         53,900      +1.1       0            not run  n/a      n/a   7,791.9     Closure sign-off run
+10  a9a13d4  clock tree     59,340      -0.5       -0.5         +9.7     n/a      n/a   8,408.5     Closure sign-off run
+10  a9a13d4  global route   59,542      +3.3       0            +11.1    0        n/a   8,430.7     Closure sign-off run
+10  a9a13d4  sign-off       59,542      +11.1      0            +3.5     0        0     8,430.7     Closure sign-off run
 === ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================

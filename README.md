@@ -70,6 +70,9 @@ Closed:
   the assumed bump sites (signoff/); signoff/pending is empty;
 - own checks, each shown failing on a bad input: floorplan and scan targets, the fakeram model test, the scan shift
   simulation, the four-state netlist simulation, the bit-slice report and the clock slew (runs/own_checks.rst);
+- the ECO stage's repair path: on the routed layout of d13cf97 with a 6 ps hold target it added three hold buffers,
+  retried twice past a pin without access point and passed with no marker; on a014574 it fails, as it must, on G1's
+  marker that no route can mend (runs/eco_repair.rst);
 - CI: model tests, bench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early`
   on the placed database and the floorplan check.
 
@@ -77,13 +80,11 @@ Open:
 - the release. The release run needs a commit after a9a13d4, since the ECO stage's repair path and the stage
   scripts' shared start (`open_stage`, the fill list in one place) changed after it; that commit has not yet had its
   own clean-checkout `make signoff` and `make handoff`, nor `signoff run --release`.
-- the ECO stage's repair path ends with the one marker that no route can mend on the layout of a014574
-  (runs/eco_repair.rst); its passing branch was tried on the signed-off layout of d13cf97 with a 6 ps hold target
-  (runs/eco_repair.rst, second run).
 - 2,619 hold buffers remain. Most sit on short register-to-register and scan paths at FF, where the 8 ps hold
   uncertainty and the flow's 12 ps repair margin set the need rather than skew (runs/clock_tree_balance.rst).
-- the clock skew at SS after routing (41.8 ps) is nearly twice the tree stage's estimate (23.4 ps); the trunk
-  registers and leaves that extraction makes earliest have not been looked at.
+- the clock skew at SS after routing (41.8 ps) is nearly twice the tree stage's estimate (23.4 ps). The early sinks
+  are whole branches (lane 0's divider, which spans G2 and DET, and `g_tag[10]`), whose long clock wires extraction
+  finds faster than the M5 estimate; the balance does not yet measure them on routed parasitics.
 
 Runs and their records are in runs/, and `runs/signoff.csv` holds the figures of the recorded sign-off run.
 
