@@ -5,8 +5,9 @@ Integration notes
 northeast corner is a notch of 74.952 x 60.210 um that belongs to the ISP statistics block. The ports and registers
 are in the interface document, and the floorplan derivation is in the physical design notes.
 
-Every figure below comes from the layout of commit d13cf97 (build4), the recorded sign-off run, and will be replaced
-by the figures of the release layout. Figures that pass through a fakeram rest on its typical-only Liberty view and
+Every figure below comes from the signed-off layout of commit a9a13d4, the recorded sign-off run, whose views
+``make handoff`` and ``make handoff-check`` built and read in the same checkout. They will be replaced by the figures
+of the release layout. Figures that pass through a fakeram rest on its typical-only Liberty view and
 are estimates (see the last section).
 
 Views
@@ -44,18 +45,18 @@ File                            Content and how it is made
   (24,153.5 um2).
 
 ``make handoff-check`` reads the views as an integrator would and fails on any read that fails. On the views of
-build4 it found:
+that layout it found:
 
 - the abstract, read by OpenROAD and placed in a top of its own: 214.056 x 133.920 um, class ``BLOCK``, obstructions
   on M1 to M9 and the six implant layers, each exactly the L (24,153.5 um2) with the notch free, and 177 signal pins on
   nets of the top;
-- ``narooma_vnf.v`` linked with the kit's LEF and Liberty and the fakeram views: 60,228 instances of 159 cells (four
+- ``narooma_vnf.v`` linked with the kit's LEF and Liberty and the fakeram views: 59,546 instances of 155 cells (four
   fakerams), none unresolved;
-- ``narooma_vnf_lvs.v``: 135,718 instances, as in the final DEF (3,522 taps, 31,091 fillers, 40,877 decaps);
+- ``narooma_vnf_lvs.v``: 135,209 instances, as in the final DEF (3,522 taps, 30,968 fillers, 41,173 decaps);
 - the SPEF on that netlist: every driver with a load annotated (the 104 unused fakeram read bits drive nets without
   a load);
-- each SDC on that netlist and SPEF at SS, read without a warning: setup +16.6 ps and hold +10.3 ps in ``func``, as
-  sign-off reported, and setup +366.8 ps and hold +35.2 ps in ``shift`` (sign-off's setup figure is +366.9 ps);
+- each SDC on that netlist and SPEF at SS, read without a warning: setup +11.1 ps and hold +9.6 ps in ``func``, as
+  sign-off reported;
 - each model in OpenSTA, in the same top (see Timing models).
 
 The GDS was not read by the check.
@@ -75,15 +76,16 @@ Pins
 ================================ ===== ===== ===========================================================
 Ports                            Side  Layer Span along the edge
 ================================ ===== ===== ===========================================================
-``s_axis_*``                     west  M4    y = 68.0 to 118.4 um
-``m_axis_*``                     east  M4    y = 53.2 to 62.1 um, below the notch
+``s_axis_*``                     west  M4    y = 68.2 to 117.8 um
+``m_axis_*``                     east  M4    y = 53.5 to 62.1 um, below the notch
 ``clk``                          south M5    x = 67.164 um, under the lanes
-``rst_n``                        south M5    x = 5.052 um
-``apb_*``, ``pclk``, ``presetn`` south M5    x = 4.2 to 58.3 um
-``scan_*``, ``test_mode``        south M5    x = 4.9 to 204.0 um, each chain's ports under its own strip
+``rst_n``                        south M5    x = 9.276 um
+``apb_*``, ``pclk``, ``presetn`` south M5    x = 4.2 to 21.0 um
+``scan_*``, ``test_mode``        south M5    x = 4.6 to 199.1 um, each chain's ports under its own strip
 ================================ ===== ===== ===========================================================
 
-Each pin is 0.024 by 0.084 um. The table of every pin below is generated from the hand-off abstract by
+Each pin is 0.024 by 0.084 um. The flow places the pins within their edge ranges, so their positions follow the
+layout. The table of every pin below is generated from the hand-off abstract of the layout named above by
 ``scripts/pin_table.tcl`` and committed with it.
 
 .. include:: integration_pins.inc
@@ -99,8 +101,8 @@ supply pins      ``VDD`` and ``VSS``, straps 1.6 um wide at a 10.8 um pitch of e
 bump feed        assumed: the SoC's bumps on a 50 um array per rail, ``VSS`` at the die origin and ``VDD``
                  offset by (25, 25) um, each a 16 um pad on the M9 straps under it; 10 ``VDD`` bumps
                  (46 feed points) and 13 ``VSS`` bumps (33 points), none over the notch
-static IR drop   1.61% (11.3 mV) of the 2% budget per rail, so the block uses 80% of it
-power            55.3 mW in the workload run, 28.0 mW of it in the fakerams (estimate)
+static IR drop   1.62% (11.3 mV) of the 2% budget per rail, so the block uses 81% of it
+power            56.8 mW in the workload run, 28.0 mW of it in the fakerams (estimate)
 ================ ======================================================================================
 
 - The bump feed is an integration assumption. The IR-drop analysis of the block uses exactly these feed points, so a
@@ -129,13 +131,14 @@ in the functional mode.
 =========== ====== ========= ========= ========= ========= ========== ==============================
 Clock       Corner Registers Mean (ps) Min (ps)  Max (ps)  Skew (ps)  Early to late, derated (ps)
 =========== ====== ========= ========= ========= ========= ========== ==============================
-``clk``     SS     8,590     393.2     371.4     414.8     43.4       346.9 to 445.0
-``clk``     FF     8,590     230.3     210.8     245.8     35.0       197.3 to 260.9
-``pclk``    SS     195       156.8     143.6     163.5     20.0       133.3 to 176.7
-``pclk``    FF     195       93.3      86.6      96.3      9.7        80.8 to 103.4
+``clk``     SS     8,583     396.8     370.3     412.1     41.8       344.9 to 443.4
+``clk``     FF     8,583     233.6     220.5     243.2     22.7       206.0 to 259.9
+``pclk``    SS     195       160.6     156.7     162.7     6.0        145.8 to 175.1
+``pclk``    FF     195       95.2      93.9      98.6      4.7        87.0 to 105.3
 =========== ====== ========= ========= ========= ========= ========== ==============================
 
-The four fakeram clock pins sit at the registers' depth: 390.9 to 402.5 ps at SS and 235.4 to 239.2 ps at FF. The
+The four fakeram clock pins are clocked early on purpose, to meet their 50 ps of input hold without buffers: 263.4
+to 310.6 ps at SS and 156.3 to 186.6 ps at FF, 86 to 133 ps and 47 to 77 ps before the registers' mean. The
 models carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``
 (nominal, without the derate), so that the SoC's tree can be balanced against them.
 
@@ -178,23 +181,23 @@ is shown without the derates (plain, as the models are written) and with sign-of
 =================== ============ ======== ======== ====== ======== ======== ======
 Port                Arc          SS model SS plain SS OCV FF model FF plain FF OCV
 =================== ============ ======== ======== ====== ======== ======== ======
-``s_axis_tdata[0]`` setup        -199.9   -199.9   -173.4 -137.9   -137.9   -123.4
-``s_axis_tdata[0]`` hold         249.0    249.0    275.1  161.8    161.8    176.7
-``s_axis_tuser``    setup        55.6     55.6     95.1   22.8     22.8     45.9
-``s_axis_tuser``    hold         295.3    295.3    321.2  181.8    181.8    197.1
-``m_axis_tready``   setup        -59.2    -59.2    -26.0  -69.1    -69.1    -50.2
-``m_axis_tready``   hold         251.8    251.8    277.7  167.8    167.8    183.2
-``apb_paddr[0]``    setup        230.7    230.7    253.5  94.9     94.9     106.9
-``apb_penable``     hold         -33.5    -33.5    -17.3  2.1      2.1      11.1
-``scan_in[0]``      setup        -206.0   -206.0   -179.7 -139.2   -139.2   -124.4
-``rst_n``           setup        -301.6   -301.6   -278.9 -186.2   -186.2   -172.6
-``s_axis_tready``   clock to out 586.5    586.7    616.1  335.5    335.7    352.5
-``m_axis_tdata[0]`` clock to out 498.5    498.7    523.6  284.9    285.1    299.4
-``m_axis_tvalid``   clock to out 728.7    728.9    765.3  416.6    416.9    437.7
-``m_axis_tvalid``   earliest     712.7    550.8    523.3  416.1    318.1    302.2
-``apb_prdata[0]``   clock to out 331.5    331.8    348.4  178.5    178.7    187.7
-``apb_pready``      earliest     438.7    329.3    312.8  239.8    185.8    176.5
-``scan_out[15]``    clock to out 275.7    276.0    289.8  154.7    154.9    162.6
+``s_axis_tdata[0]`` setup        -232.4   -232.4   -206.8 -154.4   -154.4   -140.2
+``s_axis_tdata[0]`` hold         276.4    276.4    301.8  178.3    178.3    193.0
+``s_axis_tuser``    setup        36.5     36.5     75.1   9.8      9.8      32.4
+``s_axis_tuser``    hold         291.8    291.8    316.6  182.7    182.7    197.3
+``m_axis_tready``   setup        -56.0    -56.0    -22.7  -64.7    -64.7    -45.9
+``m_axis_tready``   hold         272.9    272.9    297.9  175.3    175.3    190.1
+``apb_paddr[0]``    setup        222.2    222.2    246.1  85.4     85.4     97.7
+``apb_penable``     hold         -11.2    -11.2    4.9    16.2     16.2     25.1
+``scan_in[0]``      setup        -230.7   -230.7   -205.0 -151.5   -151.5   -136.7
+``rst_n``           setup        -303.4   -303.4   -282.3 -188.6   -188.6   -176.0
+``s_axis_tready``   clock to out 606.3    606.5    636.8  347.5    347.7    365.1
+``m_axis_tdata[0]`` clock to out 498.9    499.2    524.2  288.9    289.1    303.6
+``m_axis_tvalid``   clock to out 740.2    740.4    777.4  429.9    430.1    451.6
+``m_axis_tvalid``   earliest     727.4    575.8    547.0  428.4    329.5    313.0
+``apb_prdata[0]``   clock to out 297.0    297.3    312.1  164.7    164.9    173.2
+``apb_pready``      earliest     447.5    330.5    314.0  238.3    182.9    173.7
+``scan_out[15]``    clock to out 290.5    290.8    305.3  161.3    161.5    169.6
 =================== ============ ======== ======== ====== ======== ======== ======
 
 All figures in ps. The whole table (24 input arcs and 22 output arcs at each corner) is written by the check, which
@@ -204,7 +207,7 @@ fails when a model is more than 2 ps off the layout without derates.
   figures are up to 40 ps worse at SS and 23 ps at FF, for setup and hold alike. The SoC must apply its own variation
   to the block's arcs or keep the neighbours inside the port budgets, which already include it.
 - The clock-to-output arcs have one table for early and late, taken from the late path. The earliest change of an
-  output can be much sooner (with the derate ``m_axis_tvalid`` 190 ps sooner at SS, ``apb_pready`` 126 ps), so hold
+  output can be much sooner (with the derate ``m_axis_tvalid`` 193 ps sooner at SS, ``apb_pready`` 136 ps), so hold
   at a neighbour must not be judged from the model. The block's own sign-off holds every output to the minimum
   budget of 0.
 - The models are of the functional mode. ``scan_en`` and ``test_mode`` are constants there and have no arcs, and the
@@ -271,19 +274,17 @@ pin in place of its synchronizer. In functional mode both pins are 0. The fakera
 ================ ===================== ======== ======================================
 Chain            Ports                 Clock    Length (flops)
 ================ ===================== ======== ======================================
-0                ``scan_in[0]``,       ``clk``  576
+0                ``scan_in[0]``,       ``clk``  575
                  ``scan_out[0]``
-1 to 13          ``scan_in[n]``,       ``clk``  573 each
+1 to 14          ``scan_in[n]``,       ``clk``  572 each
                  ``scan_out[n]``
-14               ``scan_in[14]``,      ``clk``  561
-                 ``scan_out[14]``
 15               ``scan_in[15]``,      ``pclk`` 195
                  ``scan_out[15]``
 ================ ===================== ======== ======================================
 
-- The 16 chains hold all 8,781 scan flops. A load takes 576 shift cycles (5.76 us at 100 MHz).
-- Every scan flop (``SDFH``) has only an inverted output, so each chain inverts at every flop. Chains 1 to 15 have an
-  odd length and invert from ``scan_in`` to ``scan_out``, and chain 0 does not.
+- The 16 chains hold all 8,778 scan flops. A load takes 575 shift cycles (5.75 us at 100 MHz).
+- Every scan flop (``SDFH``) has only an inverted output, so each chain inverts at every flop. Chains 0 and 15 have an
+  odd length and invert from ``scan_in`` to ``scan_out``, and chains 1 to 14 do not.
 - The order of every chain is in ``scan_chains.txt`` of the build, which the shift simulation of the routed netlist
   follows.
 
@@ -312,7 +313,7 @@ Estimates
 The fakeram Liberty views are typical-only, and the constraints derate the macros by 10% each way to cover that.
 Every figure whose path passes through a fakeram is therefore an estimate:
 
-- setup and hold of the paths into and out of the four macros, and so the block's setup slack of +16.6 ps at SS when
+- setup and hold of the paths into and out of the four macros, and so the block's setup slack of +11.1 ps at SS when
   it is set by such a path;
 - the fakeram share of the power (28.0 mW) and the static IR drop, which rest on the specification's macro power of
   3 mW for each 256x64 and 5 mW for each 256x128;
