@@ -33,6 +33,23 @@ Check                    Bad input                                              
                          moved onto chain 3's ``scan_in`` net                   ``FAIL chain 3 does not reach``, exit 1
 ``make final-floorplan`` routed database of commit d13cf97 with a net whose     ``FAIL 2 objects in the notch, first wire of
                          second path runs on M4 inside the notch                bad_notch_net on M4``, exit 1
+``hold_classes.tcl``     placed database of d13cf97, without hold buffers       ``hold_classes: no hold buffers``, exit 1
+``hold_classes.tcl``     routed database of d13cf97, its chain list reversed    ``...read_data[64]...QN to ...[65]/SI
+                                                                                is no link of the scan chains``, exit 1
+``path_report.tcl``      ``CORNER=typical``                                     ``CORNER must be slow (setup) or fast
+                                                                                (hold)``, exit 1
+``clock_latency.tcl``    constraints without clocks                             ``the constraints define no clock clk``,
+                                                                                exit 1
+``make handoff-check``   the abstract of d13cf97's first hand-off, which        ``obstruction on LVTN reaches into the
+                         obstructs the whole die box                            notch``, exit 1
+bench commit bound       bench copy with the bound at 6 ``pclk`` cycles         every run fails at its first commit:
+                                                                                ``COMMIT.pending reads 1 ... it must
+                                                                                fall within 6``
+ECO stage verdict        routed database of a014574 (G1's marker that no        ``ECO FAILED: 1 router markers``, exit 1
+                         route mends)
+``cts.tcl`` gate check   placed database of a9a13d4, the bound on a gate's      ``clock tree: u_apb_regs.g_bank\[1\]...
+                         distance to its root at 1 um in place of 5             u_icg stands 2.2 um from its root buffer,
+                                                                                over 1.0 um``, exit 1
 ======================== ====================================================== ==========================================
 
 On the placed database of commit b8c69e1 ``make scan-sim`` passed all 16 chains in 150 s and ``make xsim`` passed in
