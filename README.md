@@ -88,6 +88,13 @@ Open:
 
 Runs and their records are in runs/, and `runs/signoff.csv` holds the figures of the recorded sign-off run.
 
+## Release
+
+Not yet released. The block is signed off at commit a9a13d4, whose own checkout also built and read the hand-off
+views (`make handoff`, `make handoff-check`). The release commit must follow the later changes to the ECO stage and
+the stages' shared start, and its own clean-checkout `make signoff`, `make handoff` and
+`signoff run signoff/narooma_vnf.toml --release` have not yet run.
+
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed off. It also
