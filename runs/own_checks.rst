@@ -50,6 +50,8 @@ ECO stage verdict        routed database of a014574 (G1's marker that no        
 ``cts.tcl`` gate check   placed database of a9a13d4, the bound on a gate's      ``clock tree: u_apb_regs.g_bank\[1\]...
                          distance to its root at 1 um in place of 5             u_icg stands 2.2 um from its root buffer,
                                                                                 over 1.0 um``, exit 1
+``cts.tcl`` balance      placed database of a9a13d4, nested entries and trunk   ``branch balance: the latest clk arrival
+                         sinks balanced as they stand                           rose from 404.6 to 470.5 ps``, exit 1
 ======================== ====================================================== ==========================================
 
 On the placed database of commit b8c69e1 ``make scan-sim`` passed all 16 chains in 150 s and ``make xsim`` passed in
