@@ -30,4 +30,8 @@ Run Commit   Stage          Cells       WNS (ps)   TNS (ps)     Hold     Overflo
 10  a9a13d4  clock tree     59,340      -0.5       -0.5         +9.7     n/a      n/a   8,408.5     Closure sign-off run
 10  a9a13d4  global route   59,542      +3.3       0            +11.1    0        n/a   8,430.7     Closure sign-off run
 10  a9a13d4  sign-off       59,542      +11.1      0            +3.5     0        0     8,430.7     Closure sign-off run
+11  0982578  placed         53,900      +1.1       0            not run  n/a      n/a   7,791.9     Release run
+11  0982578  clock tree     59,340      -0.5       -0.5         +9.7     n/a      n/a   8,408.5     Release run
+11  0982578  global route   59,552      +1.9       0            +10.9    0        n/a   8,431.6     Release run
+11  0982578  sign-off       59,552      +12.6      0            +3.0     0        0     8,431.6     Release run
 === ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================
