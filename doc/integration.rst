@@ -5,10 +5,9 @@ Integration notes
 northeast corner is a notch of 74.952 x 60.210 um that belongs to the ISP statistics block. The ports and registers
 are in the interface document, and the floorplan derivation is in the physical design notes.
 
-Every figure below comes from the signed-off layout of commit a9a13d4, the recorded sign-off run, whose views
-``make handoff`` and ``make handoff-check`` built and read in the same checkout. They will be replaced by the figures
-of the release layout. Figures that pass through a fakeram rest on its typical-only Liberty view and
-are estimates (see the last section).
+Every figure below comes from the release layout, built from a clean checkout of commit 0982578 by ``make signoff``
+(SIGNOFF PASS), whose views ``make handoff`` and ``make handoff-check`` built and read in the same checkout. Figures
+that pass through a fakeram rest on its typical-only Liberty view and are estimates (see the last section).
 
 Views
 -----
@@ -50,12 +49,12 @@ that layout it found:
 - the abstract, read by OpenROAD and placed in a top of its own: 214.056 x 133.920 um, class ``BLOCK``, obstructions
   on M1 to M9 and the six implant layers, each exactly the L (24,153.5 um2) with the notch free, and 177 signal pins on
   nets of the top;
-- ``narooma_vnf.v`` linked with the kit's LEF and Liberty and the fakeram views: 59,546 instances of 155 cells (four
+- ``narooma_vnf.v`` linked with the kit's LEF and Liberty and the fakeram views: 59,556 instances of 155 cells (four
   fakerams), none unresolved;
-- ``narooma_vnf_lvs.v``: 135,209 instances, as in the final DEF (3,522 taps, 30,968 fillers, 41,173 decaps);
+- ``narooma_vnf_lvs.v``: 135,223 instances, as in the final DEF (3,522 taps, 30,979 fillers, 41,166 decaps);
 - the SPEF on that netlist: every driver with a load annotated (the 104 unused fakeram read bits drive nets without
   a load);
-- each SDC on that netlist and SPEF at SS, read without a warning: setup +11.1 ps and hold +9.6 ps in ``func``, as
+- each SDC on that netlist and SPEF at SS, read without a warning: setup +12.6 ps and hold +9.1 ps in ``func``, as
   sign-off reported;
 - each model in OpenSTA, in the same top (see Timing models).
 
@@ -101,7 +100,7 @@ supply pins      ``VDD`` and ``VSS``, straps 1.6 um wide at a 10.8 um pitch of e
 bump feed        assumed: the SoC's bumps on a 50 um array per rail, ``VSS`` at the die origin and ``VDD``
                  offset by (25, 25) um, each a 16 um pad on the M9 straps under it; 10 ``VDD`` bumps
                  (46 feed points) and 13 ``VSS`` bumps (33 points), none over the notch
-static IR drop   1.62% (11.3 mV) of the 2% budget per rail, so the block uses 81% of it
+static IR drop   1.61% (11.3 mV) of the 2% budget per rail, so the block uses 81% of it
 power            56.8 mW in the workload run, 28.0 mW of it in the fakerams (estimate)
 ================ ======================================================================================
 
@@ -131,14 +130,14 @@ in the functional mode.
 =========== ====== ========= ========= ========= ========= ========== ==============================
 Clock       Corner Registers Mean (ps) Min (ps)  Max (ps)  Skew (ps)  Early to late, derated (ps)
 =========== ====== ========= ========= ========= ========= ========== ==============================
-``clk``     SS     8,583     396.8     370.3     412.1     41.8       344.9 to 443.4
-``clk``     FF     8,583     233.6     220.5     243.2     22.7       206.0 to 259.9
-``pclk``    SS     195       160.6     156.7     162.7     6.0        145.8 to 175.1
-``pclk``    FF     195       95.2      93.9      98.6      4.7        87.0 to 105.3
+``clk``     SS     8,583     397.1     370.6     413.3     42.7       345.2 to 443.7
+``clk``     FF     8,583     233.8     220.6     247.1     26.5       206.1 to 264.0
+``pclk``    SS     195       160.6     156.7     162.7     6.0        145.9 to 175.3
+``pclk``    FF     195       95.2      93.9      98.7      4.7        87.0 to 105.4
 =========== ====== ========= ========= ========= ========= ========== ==============================
 
-The four fakeram clock pins are clocked early on purpose, to meet their 50 ps of input hold without buffers: 263.4
-to 310.6 ps at SS and 156.3 to 186.6 ps at FF, 86 to 133 ps and 47 to 77 ps before the registers' mean. The
+The four fakeram clock pins are clocked early on purpose, to meet their 50 ps of input hold without buffers: 264.4
+to 312.0 ps at SS and 157.2 to 187.7 ps at FF, 85 to 133 ps and 46 to 77 ps before the registers' mean. The
 models carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``
 (nominal, without the derate), so that the SoC's tree can be balanced against them.
 
@@ -181,33 +180,33 @@ is shown without the derates (plain, as the models are written) and with sign-of
 =================== ============ ======== ======== ====== ======== ======== ======
 Port                Arc          SS model SS plain SS OCV FF model FF plain FF OCV
 =================== ============ ======== ======== ====== ======== ======== ======
-``s_axis_tdata[0]`` setup        -232.4   -232.4   -206.8 -154.4   -154.4   -140.2
-``s_axis_tdata[0]`` hold         276.4    276.4    301.8  178.3    178.3    193.0
-``s_axis_tuser``    setup        36.5     36.5     75.1   9.8      9.8      32.4
-``s_axis_tuser``    hold         291.8    291.8    316.6  182.7    182.7    197.3
-``m_axis_tready``   setup        -56.0    -56.0    -22.7  -64.7    -64.7    -45.9
-``m_axis_tready``   hold         272.9    272.9    297.9  175.3    175.3    190.1
-``apb_paddr[0]``    setup        222.2    222.2    246.1  85.4     85.4     97.7
-``apb_penable``     hold         -11.2    -11.2    4.9    16.2     16.2     25.1
-``scan_in[0]``      setup        -230.7   -230.7   -205.0 -151.5   -151.5   -136.7
-``rst_n``           setup        -303.4   -303.4   -282.3 -188.6   -188.6   -176.0
-``s_axis_tready``   clock to out 606.3    606.5    636.8  347.5    347.7    365.1
-``m_axis_tdata[0]`` clock to out 498.9    499.2    524.2  288.9    289.1    303.6
-``m_axis_tvalid``   clock to out 740.2    740.4    777.4  429.9    430.1    451.6
-``m_axis_tvalid``   earliest     727.4    575.8    547.0  428.4    329.5    313.0
-``apb_prdata[0]``   clock to out 297.0    297.3    312.1  164.7    164.9    173.2
-``apb_pready``      earliest     447.5    330.5    314.0  238.3    182.9    173.7
-``scan_out[15]``    clock to out 290.5    290.8    305.3  161.3    161.5    169.6
+``s_axis_tdata[0]`` setup        -233.3   -233.3   -207.6 -155.4   -155.4   -141.1
+``s_axis_tdata[0]`` hold         277.4    277.4    302.8  179.2    179.2    193.9
+``s_axis_tuser``    setup        36.1     36.1     74.7   9.4      9.4      32.1
+``s_axis_tuser``    hold         291.8    291.8    316.8  182.6    182.6    197.2
+``m_axis_tready``   setup        -56.0    -56.0    -22.5  -66.4    -66.4    -47.6
+``m_axis_tready``   hold         274.1    274.1    299.1  176.3    176.3    191.1
+``apb_paddr[0]``    setup        222.7    222.7    246.5  85.9     85.9     98.3
+``apb_penable``     hold         -24.2    -24.2    -7.4   10.1     10.1     19.3
+``scan_in[0]``      setup        -231.3   -231.3   -205.6 -152.1   -152.1   -137.2
+``rst_n``           setup        -305.1   -305.1   -284.0 -189.8   -189.8   -177.2
+``s_axis_tready``   clock to out 605.9    606.1    636.4  347.7    347.9    365.3
+``m_axis_tdata[0]`` clock to out 499.1    499.3    524.3  289.0    289.2    303.7
+``m_axis_tvalid``   clock to out 738.6    738.8    775.7  429.0    429.2    450.7
+``m_axis_tvalid``   earliest     725.8    577.1    548.2  427.5    330.4    313.8
+``apb_prdata[0]``   clock to out 297.8    298.1    313.0  165.2    165.4    173.7
+``apb_pready``      earliest     445.9    330.3    313.8  237.4    182.9    173.7
+``scan_out[15]``    clock to out 282.4    282.6    296.8  156.8    157.1    164.9
 =================== ============ ======== ======== ====== ======== ======== ======
 
 All figures in ps. The whole table (24 input arcs and 22 output arcs at each corner) is written by the check, which
 fails when a model is more than 2 ps off the layout without derates.
 
 - The models reproduce the layout to 0.3 ps, but they carry no on-chip variation. With sign-off's 5%, the layout's
-  figures are up to 40 ps worse at SS and 23 ps at FF, for setup and hold alike. The SoC must apply its own variation
+  figures are up to 39 ps worse at SS and 23 ps at FF, for setup and hold alike. The SoC must apply its own variation
   to the block's arcs or keep the neighbours inside the port budgets, which already include it.
 - The clock-to-output arcs have one table for early and late, taken from the late path. The earliest change of an
-  output can be much sooner (with the derate ``m_axis_tvalid`` 193 ps sooner at SS, ``apb_pready`` 136 ps), so hold
+  output can be much sooner (with the derate ``m_axis_tvalid`` 190 ps sooner at SS, ``apb_pready`` 134 ps), so hold
   at a neighbour must not be judged from the model. The block's own sign-off holds every output to the minimum
   budget of 0.
 - The models are of the functional mode. ``scan_en`` and ``test_mode`` are constants there and have no arcs, and the
@@ -313,7 +312,7 @@ Estimates
 The fakeram Liberty views are typical-only, and the constraints derate the macros by 10% each way to cover that.
 Every figure whose path passes through a fakeram is therefore an estimate:
 
-- setup and hold of the paths into and out of the four macros, and so the block's setup slack of +11.1 ps at SS when
+- setup and hold of the paths into and out of the four macros, and so the block's setup slack of +12.6 ps at SS when
   it is set by such a path;
 - the fakeram share of the power (28.0 mW) and the static IR drop, which rest on the specification's macro power of
   3 mW for each 256x64 and 5 mW for each 256x128;
