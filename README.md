@@ -7,20 +7,22 @@ macro, `narooma_vnf`, on an L-shaped outline with four single-port SRAM macros, 
 
 ![Routed block](doc/layout.png)
 
-The routed block (commit a9a13d4, the recorded sign-off run): the IN stack on the west, the two filter lanes (dark and
-light blue) between it and the G1 and G2 stacks, DET facing east into the foot, where the fusion unit (green) and the
-chroma rescaler with its output FIFO (orange) sit. Red marks the stacks' read registers in their bit-slice columns,
-purple the APB register file and grey the rest, clock and hold buffers among it. The hatched corner is the ISP
-statistics block's notch.
+The routed block of the release (commit 0982578, the recorded sign-off run): the IN stack on the west, the two filter
+lanes (dark and light blue) between it and the G1 and G2 stacks, DET facing east into the foot, where the fusion unit
+(green) and the chroma rescaler with its output FIFO (orange) sit. Red marks the stacks' read registers in their
+bit-slice columns, purple the APB register file and grey the rest, clock and hold buffers among it. The hatched
+corner is the ISP statistics block's notch.
 
 ## Targets and results
 
-`make signoff` from a clean checkout of commit a9a13d4, made where sign-off's lock check applies and left untouched
-while it ran, built the layout from synthesis to GDS and ran the whole `signoff run signoff/narooma_vnf.toml --record` in both modes
-at SS, TT and FF. It ended **`SIGNOFF PASS`**: 28 checks passed, the lock check among them, and none failed (frozen,
-antenna, rebuilt, levels, faults and record had nothing to judge). Every own check on the same layout passed. The
-block is **signed off** at commit a9a13d4. The figures come from that run (`runs/signoff.csv`,
-`runs/closure_signoff.rst`) unless the last column says otherwise.
+`make signoff` from a clean checkout of the release commit 0982578, made where sign-off's lock check applies and left
+untouched while it ran, built the layout from synthesis to GDS and ran the whole
+`signoff run signoff/narooma_vnf.toml --record` in both modes at SS, TT and FF. It ended **`SIGNOFF PASS`**: 28 checks
+passed, the lock check among them, and none failed (frozen, antenna, rebuilt, levels, faults and record had nothing to
+judge). `signoff run signoff/narooma_vnf.toml --release` in the same checkout then also ended **`SIGNOFF PASS`**, with
+29 checks passed. Every own check on the same layout passed. The block is **signed off and released** at commit
+0982578. The figures come from that run (`runs/signoff.csv`, `runs/release.rst`) unless the last column says
+otherwise.
 
 | Target (specification) | Goal | Measured | Where from |
 |---|---|---|---|
@@ -30,17 +32,17 @@ block is **signed off** at commit a9a13d4. The figures come from that run (`runs
 | Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | sign-off, coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off, mutants |
 | Equivalence | RTL, synthesized and routed netlists equal | 8,862 registers proved against the RTL, 8,778 against the synthesized netlist | sign-off, rtl and equiv |
-| Setup at SS 0.63 V 100 C, 0.941 ns, 28 ps, 5% OCV | >= 0 | +11.1 ps (func), +358.9 ps (shift) | sign-off, slack |
-| Hold at SS, TT and FF, 8 ps | >= 0 | +9.6, +8.2, +3.5 ps (func and shift) | sign-off, slack |
-| Static IR drop, 3 mW and 5 mW per macro | 2% per rail | 1.62% (11.3 mV), fed at 46 VDD and 33 VSS bump points | sign-off, ir |
+| Setup at SS 0.63 V 100 C, 0.941 ns, 28 ps, 5% OCV | >= 0 | +12.6 ps (func), +356.9 ps (shift) | sign-off, slack |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +9.1, +7.6, +3.0 ps (func and shift) | sign-off, slack |
+| Static IR drop, 3 mW and 5 mW per macro | 2% per rail | 1.61% (11.3 mV), fed at 46 VDD and 33 VSS bump points | sign-off, ir |
 | Power, workload run | none | 56.8 mW (fakerams 28.0 mW, clock 8.3 mW) | sign-off, power |
-| DRC, LVS | clean | drc 0 violations (39,992 markers in rules that stock blocks break, not judged); lvs passed | sign-off |
+| DRC, LVS | clean | drc 0 violations (40,031 markers in rules that stock blocks break, not judged); lvs passed | sign-off |
 | Routing | no marker, signals on M1 to M7 | 0 markers, 312 mm of signal wire on M2 to M7 | sign-off, routing |
 | Die area | at most 28,667 um2 (the fixed L's bounding box) | 28,666 um2 | sign-off, goals |
-| Clock slew | 60 ps at every tree pin at SS (own), at register pins at TT (sign-off) | 48.4 ps at SS, 35.2 ps at TT over 14,496 tree pins; sign-off's 24.3 ps | `make final-checks` |
-| Clock skew, registers of `clk` | none (as low as the tree allows) | 41.8 ps at SS, 22.7 ps at FF (d13cf97: 43.4 and 35.0 ps) | `6_final_func_*.rpt` |
-| Size | about 60,000 placed cells (specification, Size) | 54,058 synthesized (51,040 without buffers and ties), 59,542 placed, 2,619 of them hold buffers | sign-off, size; `6_final.rpt` |
-| Starting utilization | 53% over the L | 52.76% at the floorplan, 55.78% routed | `make final-checks` |
+| Clock slew | 60 ps at every tree pin at SS (own), at register pins at TT (sign-off) | 48.4 ps at SS, 35.2 ps at TT over 14,496 tree pins; sign-off's 24.2 ps | `make final-checks` |
+| Clock skew, registers of `clk` | none (as low as the tree allows) | 42.7 ps at SS, 26.5 ps at FF (a9a13d4: 41.8 and 22.7 ps) | `6_final_func_*.rpt` |
+| Size | about 60,000 placed cells (specification, Size) | 54,058 synthesized (51,040 without buffers and ties), 59,552 placed, 2,628 of them hold buffers | sign-off, size; `6_final.rpt` |
+| Starting utilization | 53% over the L | 52.93% at the floorplan, 55.78% routed | `make final-checks` |
 | SLVT share | at most 35% of cells | 12.2% | `make final-checks` |
 | Bit slices | every scripted register within 1 um, through routing | 1,684 registers, worst 0.000 um | `make final-checks` |
 | Scan | 16 chains, pclk on its own, flushed | 16 chains, chain 15 on pclk; shift simulation of the routed netlist passes (693 cycles) | `make scan-sim` |
@@ -73,27 +75,30 @@ Closed:
 - the ECO stage's repair path: on the routed layout of d13cf97 with a 6 ps hold target it added three hold buffers,
   retried twice past a pin without access point and passed with no marker; on a014574 it fails, as it must, on G1's
   marker that no route can mend (runs/eco_repair.rst);
+- release 1.0 at commit 0982578: its clean-checkout sign-off and release runs, and the hand-off views built and read
+  from its layout (runs/release.rst);
 - CI: model tests, bench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early`
   on the placed database and the floorplan check.
 
 Open:
-- the release. The release run needs a commit after a9a13d4, since the ECO stage's repair path and the stage
-  scripts' shared start (`open_stage`, the fill list in one place) changed after it; that commit has not yet had its
-  own clean-checkout `make signoff` and `make handoff`, nor `signoff run --release`.
-- 2,619 hold buffers remain. Most sit on short register-to-register and scan paths at FF, where the 8 ps hold
-  uncertainty and the flow's 12 ps repair margin set the need rather than skew (runs/clock_tree_balance.rst).
-- the clock skew at SS after routing (41.8 ps) is nearly twice the tree stage's estimate (23.4 ps). The early sinks
-  are whole branches (lane 0's divider, which spans G2 and DET, and `g_tag[10]`), whose long clock wires extraction
-  finds faster than the M5 estimate; the balance does not yet measure them on routed parasitics.
+- 2,628 hold buffers remain. Most sit on short register-to-register and scan paths at FF, where the 8 ps hold
+  uncertainty and the flow's 12 ps repair margin set the need rather than skew (runs/clock_tree_balance.rst,
+  runs/release.rst).
+- the clock skew at SS after routing (42.7 ps) is nearly twice the tree stage's estimate (23.4 ps). On a9a13d4 the
+  early sinks were whole branches (lane 0's divider, which spans G2 and DET, and `g_tag[10]`), whose long clock
+  wires extraction finds faster than the M5 estimate; the balance does not yet measure them on routed parasitics.
+- global route of the release commit came out slightly different from that of a9a13d4, although the stage's input
+  reports and script were the same; the cause was not traced (runs/release.rst).
 
 Runs and their records are in runs/, and `runs/signoff.csv` holds the figures of the recorded sign-off run.
 
 ## Release
 
-Not yet released. The block is signed off at commit a9a13d4, whose own checkout also built and read the hand-off
-views (`make handoff`, `make handoff-check`). The release commit must follow the later changes to the ECO stage and
-the stages' shared start, and its own clean-checkout `make signoff`, `make handoff` and
-`signoff run signoff/narooma_vnf.toml --release` have not yet run.
+Release 1.0 is commit 0982578. From a clean checkout of it, beside the locked limits, `make signoff` gave
+`SIGNOFF PASS` (28 passed), `signoff run signoff/narooma_vnf.toml --release` gave `SIGNOFF PASS` (29 passed, the
+figures within the recorded `runs/signoff.csv`), and `make handoff` and `make handoff-check` built and read every
+hand-off view (runs/release.rst). Nothing is open in signoff/pending. The commits after 0982578 change only
+documents and run records, so a checkout of a later commit runs the same scripts on the same RTL.
 
 ## Tools
 
@@ -120,6 +125,4 @@ Icarus Verilog, KLayout's Python module ($PYTHON_EXE) for the layout picture, an
 | `make layout-image` | redraws doc/layout.png from a database (`CHECK_DB=...`) |
 
 `build/` holds every generated file and is not committed. A clean checkout builds everything with `make signoff` in
-about two and a half hours on 8 threads, most of it in detailed routing (78 minutes for the recorded layout). The
-stage scripts changed after a9a13d4 (the ECO stage and the stages' shared start), so a checkout of a later commit
-builds every stage again.
+about two and three quarter hours on 8 threads, most of it in detailed routing (85 minutes for the release layout).
