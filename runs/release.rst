@@ -48,9 +48,13 @@ Results against a9a13d4
 -----------------------
 
 The scripts that changed between the two commits are the ECO stage and the fill list, which moved into
-``platform.tcl``. The reports of synthesis, placement and the clock tree stage are byte for byte those of a9a13d4.
-Global route, from the same script, came out slightly different (setup +1.9 ps in place of +3.3 ps after its repair),
-and the layout differs from there on. We did not trace why the global route of an unchanged input differed.
+``platform.tcl``. The reports of synthesis, placement and the clock tree stage are byte for byte those of a9a13d4,
+and so is the placed database. The clock tree stage's database is not: a dump of every instance and net of both shows
+two cells mirrored the other way (``_80323_``, ``OAI22x1_ASAP7_75t_R``, MY in place of R0, and
+``clkbuf_balance_1626220`` the reverse), with the same cells, sites and connections. Global route from there came out
+slightly different (setup +1.9 ps in place of +3.3 ps after its repair), and the layout differs from there on. The
+stage ends with ``detailed_placement`` and ``optimize_mirroring`` on 8 threads, so one of those did not repeat
+exactly; we did not find which.
 
 =================================== ===================== =====================
 Figure                              a9a13d4               0982578 (release)
@@ -128,7 +132,7 @@ The pin table that ``scripts/pin_table.tcl`` wrote from the new abstract is iden
 Not checked
 -----------
 
-- Why global route differed from a9a13d4's with the same input and script.
+- Which step of the clock tree stage mirrored two cells differently from a9a13d4's run.
 - The ECO's repair path did not run, since the routed database was clean (runs/eco_repair.rst has its test).
 - Sign-off's drc ran on 62 of the die's 308 windows, as its note says, and the stock markers were not judged.
 - The GDS view was not read by the hand-off check.
