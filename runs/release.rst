@@ -52,9 +52,14 @@ The scripts that changed between the two commits are the ECO stage and the fill 
 and so is the placed database. The clock tree stage's database is not: a dump of every instance and net of both shows
 two cells mirrored the other way (``_80323_``, ``OAI22x1_ASAP7_75t_R``, MY in place of R0, and
 ``clkbuf_balance_1626220`` the reverse), with the same cells, sites and connections. Global route from there came out
-slightly different (setup +1.9 ps in place of +3.3 ps after its repair), and the layout differs from there on. The
-stage ends with ``detailed_placement`` and ``optimize_mirroring`` on 8 threads, so one of those did not repeat
-exactly; we did not find which.
+slightly different (setup +1.9 ps in place of +3.3 ps after its repair), and the layout differs from there on. To find
+the step, we ran the clock tree stage twice more from the release run's placed database, side by side on 8 threads
+each, with a checksum of every instance's orientation and location after each ``detailed_placement``, the legalization
+and ``optimize_mirroring`` (in a scratch copy of ``cts.tcl``, not kept). Both runs matched at every point up to the
+last. After ``optimize_mirroring`` one of them equalled the release run's database, and the other differed from it
+only in ``_80323_`` and from a9a13d4's only in the buffer, so each of the two cells flips from run to run. The
+installed ``optimize_mirroring`` is therefore not deterministic, and OpenROAD's pull request "dpl: make
+optimize_mirroring deterministic" names the same fault.
 
 =================================== ===================== =====================
 Figure                              a9a13d4               0982578 (release)
@@ -132,7 +137,6 @@ The pin table that ``scripts/pin_table.tcl`` wrote from the new abstract is iden
 Not checked
 -----------
 
-- Which step of the clock tree stage mirrored two cells differently from a9a13d4's run.
 - The ECO's repair path did not run, since the routed database was clean (runs/eco_repair.rst has its test).
 - Sign-off's drc ran on 62 of the die's 308 windows, as its note says, and the stock markers were not judged.
 - The GDS view was not read by the hand-off check.

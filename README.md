@@ -87,9 +87,9 @@ Open:
 - the clock skew at SS after routing (42.7 ps) is nearly twice the tree stage's estimate (23.4 ps). On a9a13d4 the
   early sinks were whole branches (lane 0's divider, which spans G2 and DET, and `g_tag[10]`), whose long clock
   wires extraction finds faster than the M5 estimate; the balance does not yet measure them on routed parasitics.
-- the flow does not repeat exactly at a fixed thread count: the clock tree stage of the release run mirrored two cells
-  the other way from that of a9a13d4, from the same placed database and with the same report, and the layouts differ
-  from global route on. The step that varies was not found (runs/release.rst).
+- the flow does not repeat exactly at a fixed thread count: the installed `optimize_mirroring` at the end of the
+  clock tree stage mirrored two cells differently in the release run than in that of a9a13d4, from the same placed
+  database, and the layouts differ from global route on (runs/release.rst).
 
 Runs and their records are in runs/, and `runs/signoff.csv` holds the figures of the recorded sign-off run.
 
