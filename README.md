@@ -126,4 +126,4 @@ Icarus Verilog, KLayout's Python module ($PYTHON_EXE) for the layout picture, an
 | `make layout-image` | redraws doc/layout.png from a database (`CHECK_DB=...`) |
 
 `build/` holds every generated file and is not committed. A clean checkout builds everything with `make signoff` in
-about two and three quarter hours on 8 threads, most of it in detailed routing (85 minutes for the release layout).
+about two and a half hours on 8 threads, most of it in detailed routing (85 minutes for the release layout).
