@@ -41,7 +41,7 @@ otherwise.
 | Die area | at most 28,667 um2 (the fixed L's bounding box) | 28,666 um2 | sign-off, goals |
 | Clock slew | 60 ps at every tree pin at SS (own), at register pins at TT (sign-off) | 48.4 ps at SS, 35.2 ps at TT over 14,496 tree pins; sign-off's 24.2 ps | `make final-checks` |
 | Clock skew, registers of `clk` | none (as low as the tree allows) | 42.7 ps at SS, 26.5 ps at FF (a9a13d4: 41.8 and 22.7 ps) | `6_final_func_*.rpt` |
-| Size | about 60,000 placed cells (specification, Size) | 54,058 synthesized (51,040 without buffers and ties), 59,552 placed, 2,628 of them hold buffers | sign-off, size; `6_final.rpt` |
+| Size | about 60,000 placed cells (specification, Size) | 54,058 synthesized (51,040 without buffers and ties), 59,552 placed, 2,628 of them hold buffers | sign-off, size; `6_final.rpt`; `make hold-classes` |
 | Starting utilization | 53% over the L | 52.93% at the floorplan, 55.78% routed | `make final-checks` |
 | SLVT share | at most 35% of cells | 12.2% | `make final-checks` |
 | Bit slices | every scripted register within 1 um, through routing | 1,684 registers, worst 0.000 um | `make final-checks` |
