@@ -120,12 +120,17 @@ final: eco
 # KLayout streams the DEF with the cells' GDS. The generated .lyt names its LEF
 # files relative to the DEF's folder, so it is written there; from anywhere
 # else the GDS loses its vias with only a warning. The fakerams have no layout.
+# The kit's .lyt streams placement blockages to PLACEMENT_BLK, a name its layer
+# map lacks, so the notch's blockage would land on a free layer (31/0); the
+# generated copy turns them off and the grep stops the stage if that edit misses.
 gds: final
 	$(STAGE) --name 6_gds --output $(BUILD)/6_final.gds \
 	  --inputs $(BUILD)/6_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) \
 	  -- sh -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
 	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) && \
+	  sed -i "s|<produce-placement-blockages>true<|<produce-placement-blockages>false<|" $(BUILD)/klayout.lyt && \
+	  grep -q "<produce-placement-blockages>false<" $(BUILD)/klayout.lyt && \
 	  GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=narooma_vnf -rd in_def=$(BUILD)/6_final.def \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/klayout.lyt \
 	    -rd out_file=$(BUILD)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py'
@@ -133,10 +138,13 @@ gds: final
 # Hand-off views: GDS, abstract LEF, netlist and LVS netlist, SDC of each mode,
 # Liberty of each corner (one session each), the SPEF, which serves every
 # corner, and the bit-slice placement as the flow runs it, with the files it
-# sources and its report of the layout
+# sources and its report of the layout. The kit has no fakeram layout, so the
+# hand-off GDS fills each fakeram cell with its LEF abstract for the memory
+# compiler's layout to replace by name; 6_final.gds stays without it.
 handoff: gds
 	mkdir -p $(BUILD)/handoff/flow/scripts
-	cp $(BUILD)/6_final.gds $(BUILD)/handoff/narooma_vnf.gds
+	$${PYTHON_EXE:-python3} scripts/gds_abstracts.py --gds $(BUILD)/6_final.gds --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef) --macro $(basename $(notdir $(lef)))) --output $(BUILD)/handoff/narooma_vnf.gds
 	cp $(BUILD)/6_final.spef $(BUILD)/handoff/narooma_vnf.spef
 	for mode in func shift; do env $(FLOW_ENV) SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/handoff.tcl || exit 1; done
 	for corner in slow fast typical; do env $(FLOW_ENV) CORNER=$$corner $(OPENROAD) flow/scripts/timing_model.tcl || exit 1; done
@@ -161,6 +169,9 @@ handoff-check:
 	  env $(FLOW_ENV) CORNER=$$corner REPORT=$(BUILD)/handoff_check/clock_latency_$$corner.txt \
 	    $(OPENROAD) scripts/clock_latency.tcl || exit 1; \
 	done
+	$${PYTHON_EXE:-python3} scripts/read_gds.py --gds $(BUILD)/handoff/narooma_vnf.gds --lef $(BUILD)/handoff/narooma_vnf.lef \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(MACRO_LEFS),--macro $(basename $(notdir $(lef)))) --report $(BUILD)/handoff_check/gds.txt
 
 # The IR-drop feed points at the assumed bump sites, written from the grid's
 # M9 straps into the sign-off configuration (committed)
@@ -265,6 +276,18 @@ layout-image:
 	DB=$(CHECK_DB) BOXES=$(BUILD)/instance_boxes.txt $(OPENROAD) scripts/instance_boxes.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_image.py $(BUILD)/instance_boxes.txt doc/layout.png \
 	  $$(sed -n 's/^set notch_\(x\|y\) //p' $(OUTLINE) | head -2) $$(sed -n 's/^set die_\(width\|height\) //p' $(OUTLINE) | head -2)
+
+# Digest of one stage database (placement of every instance, connections and
+# wiring of every net), beside it as .digest with the per-item lines in
+# .digest_list: two runs gave the same database when their digests match, and
+# diff of the lists names what differs.
+DIGEST_DB ?= $(FINAL_DB)
+
+.PHONY: db-digest
+
+db-digest:
+	DB=$(DIGEST_DB) REPORT=$(basename $(DIGEST_DB)).digest LIST=$(basename $(DIGEST_DB)).digest_list \
+	  openroad -python scripts/db_digest.py
 
 # ==============================================================================
 # OWN NETLIST CHECKS
