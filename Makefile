@@ -259,7 +259,7 @@ signoff: gds
 # Report excerpts for the run records: the five worst setup paths at SS and
 # hold paths at FF of the final layout, and its hold buffers by class with
 # their slack before repair (build/narooma_vnf/6_final.paths_*, .hold_classes)
-.PHONY: path-report hold-classes
+.PHONY: path-report hold-classes clock-drift
 
 path-report:
 	for corner in slow fast; do \
@@ -270,6 +270,18 @@ path-report:
 hold-classes:
 	DB=$(FINAL_DB) SPEF=$(BUILD)/6_final.spef SCAN_CHAINS=$(BUILD)/scan_chains.txt REPORT=$(BUILD)/6_final.hold_classes \
 	  $(FLOW_ENV) $(OPENROAD) scripts/hold_classes.tcl
+
+# Clock arrival at every tree pin of the clock tree stage's database with its
+# placement estimate and of the final layout with its SPEF, and the drift
+# between them by hop, branch and wire (build/narooma_vnf/6_final.clock_drift)
+clock-drift:
+	DB=$(BUILD)/7_cts.odb PARASITICS=placement REPORT=$(BUILD)/7_cts.arrivals \
+	  $(FLOW_ENV) $(OPENROAD) scripts/clock_arrivals.tcl
+	DB=$(FINAL_DB) PARASITICS=$(BUILD)/6_final.spef REPORT=$(BUILD)/6_final.arrivals \
+	  $(FLOW_ENV) $(OPENROAD) scripts/clock_arrivals.tcl
+	python3 scripts/clock_drift.py $(BUILD)/7_cts.arrivals $(BUILD)/6_final.arrivals \
+	  --def $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef > $(BUILD)/6_final.clock_drift
+	cat $(BUILD)/6_final.clock_drift
 
 # The committed picture of the placed block (doc/layout.png)
 layout-image:
