@@ -1,7 +1,6 @@
 source flow/scripts/platform.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/repair.tcl
-source flow/scripts/balance.tcl
 source $::env(OUTLINE)
 
 # Clock arrival at every tree cell input and register or macro clock pin, at SS
@@ -37,6 +36,13 @@ foreach inst [clock_tree_cells $block] {
 }
 
 # REPORT
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 set channel [open $::env(REPORT) w]
 foreach iterm $pins {
   set inst [$iterm getInst]

@@ -2,7 +2,6 @@ source flow/scripts/platform.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/slice_report.tcl
 source flow/scripts/timing_report.tcl
-source flow/scripts/balance.tcl
 source scripts/measure.tcl
 source $::env(OUTLINE)
 
@@ -18,80 +17,15 @@ set report [open $build/10_eco.rpt w]
 puts $report "routed (extracted parasitics)"
 report_timing_figures $block $report
 
-# CLOCK TRIM
-# The tree is balanced on placement estimates, and whole branches come out up
-# to 25 ps early after extraction, mostly behind the long trunk wires whose
-# delay the estimate misses. Every leaf of a clock whose registers' mean
-# arrival lies more than 24 ps at SS or 16 ps at FF below the latest leaf gets
-# a string of balance buffers that takes it into that window. A leaf is
-# entered at the clock input of the register's clock driver, or at the
-# register itself where that sits on a trunk net.
-set trim_slow 24.0
-set trim_fast 16.0
-set trims {}
-
-# The fewest balance cells that leave the leaf inside the window at both
-# corners, nearest its middle. A leaf that is early at SS only can take a
-# string that lands it anywhere in the window at FF.
-proc trim_string {gap_slow gap_fast} {
-  global balance_cells trim_slow trim_fast overshoot_ps
-  for {set n 1} {$n <= 3} {incr n} {
-    set best {}
-    foreach string [balance_strings $balance_cells $n] {
-      set rest_slow [expr {$gap_slow - [tcl::mathop::+ {*}[lmap name $string {lindex [dict get $balance_cells $name] 0}]]}]
-      set rest_fast [expr {$gap_fast - [tcl::mathop::+ {*}[lmap name $string {lindex [dict get $balance_cells $name] 1}]]}]
-      if {$rest_slow < -$overshoot_ps || $rest_slow > $trim_slow || $rest_fast < -$overshoot_ps || $rest_fast > $trim_fast} continue
-      set cost [expr {max(abs($rest_slow / $trim_slow - 0.5), abs($rest_fast / $trim_fast - 0.5))}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $string
-        set best_cost $cost
-      }
-    }
-    if {$best ne ""} { return $best }
-  }
-  return {}
-}
-foreach clock {clk pclk} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set leaves {}
-  dict for {pin corners} $pins {
-    set clock_pin [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
-    set driver [driver_of [$clock_pin getNet]]
-    if {[on_trunk $clock_pin] || $driver eq ""} {
-      set entry $clock_pin
-    } else {
-      set entry [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-    }
-    dict lappend leaves $entry [lmap corner {slow fast} {sta::time_sta_ui [dict get $corners $corner]}]
-  }
-  set leaf_means [dict map {entry times} $leaves {
-    lmap index {0 1} {expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time $index}]] / [llength $times]}}
-  }]
-  set latest_slow [tcl::mathfunc::max {*}[lmap mean [dict values $leaf_means] {lindex $mean 0}]]
-  set latest_fast [tcl::mathfunc::max {*}[lmap mean [dict values $leaf_means] {lindex $mean 1}]]
-  dict for {entry mean} $leaf_means {
-    lassign $mean slow fast
-    set gap_slow [expr {$latest_slow - $slow}]
-    set gap_fast [expr {$latest_fast - $fast}]
-    if {$gap_slow <= $trim_slow && $gap_fast <= $trim_fast} continue
-    set string [trim_string $gap_slow $gap_fast]
-    puts $report [format "  %-70s %5.1f %5.1f ps  %s" [[$entry getInst] getName]/[[$entry getMTerm] getName] \
-      $gap_slow $gap_fast [expr {[llength $string] ? $string : "no string fits"}]]
-    if {[llength $string]} { lappend trims $entry $string }
-  }
-  puts $report [format "%s: %d leaves, latest %.1f ps at SS and %.1f ps at FF" $clock [dict size $leaf_means] \
-    $latest_slow $latest_fast]
-}
-
 # NOTHING TO REPAIR
-# With no leaf to trim, hold at least 3 ps at every corner, setup met and no
-# router marker, the routed database goes on unchanged, since every incremental
-# route takes as long as the router's first iterations on the whole block. The
-# block keeps the 3 ps for flat timing at the top. The repair aims 1 ps higher,
-# since it estimates the new buffers' wires before they are routed (5.3 ps for
-# 6 ps on the routed block of d13cf97).
-set hold_keep [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 3.0}]
-set hold_margin [expr {$hold_keep + 1.0}]
+# With hold and setup met and no router marker, the routed database goes on
+# unchanged, since every incremental route takes as long as the router's first
+# iterations on the whole block. The hold margin below applies only once a
+# repair runs.
+# A hold target above zero (ECO_HOLD_TARGET, in ps) sends a database that is
+# clean to the repair path as well, to try that path on a finished layout.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.0}]
+set hold_margin [expr {max(3.0, $hold_target)}]
 set markers_before 0
 if {[file exists $build/9_route.drc]} {
   set drc [open $build/9_route.drc]
@@ -100,7 +34,7 @@ if {[file exists $build/9_route.drc]} {
   }
   close $drc
 }
-if {![llength $trims] && [sta::worst_slack -min] >= $hold_keep && [sta::worst_slack -max] >= 0 && $markers_before == 0} {
+if {[sta::worst_slack -min] >= $hold_target && [sta::worst_slack -max] >= 0 && $markers_before == 0} {
   puts $report "\nnothing to repair: the routed database is written unchanged"
   close $report
   puts [exec cat $build/10_eco.rpt]
@@ -117,35 +51,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Fill comes out first, so that new and resized cells can take its place. The
-# trim goes in before the timing repair, which then sees the clock as it will
-# be. Setup is repaired only where it fails.
+# Fill comes out first, so that new and resized cells can take its place. Hold
+# keeps a small margin for the few picoseconds that the block loses in flat
+# timing at the top. Setup is repaired only where it fails.
 remove_fillers
 global_route -start_incremental
-
-# The placement estimate goes in under the extraction, so that every net that
-# the trim or the repair changes is estimated again, as the clock tree stage
-# estimates it, while the others keep their extracted parasitics. Without it
-# a changed net kept a stale extraction that missed its new pins, and the
-# first trial ended 1.8 ps below its hold estimate at FF.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/10_eco_start.spef
-}
-set trim_count 0
-set dbu [$block getDbUnitsPerMicron]
-foreach {entry string} $trims {
-  set inst [$entry getInst]
-  lassign [$inst getLocation] x y
-  foreach cell $string {
-    insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/[[$entry getMTerm] getName]"] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clkbuf_trim_$trim_count -net_name clknet_trim_$trim_count
-    incr trim_count
-  }
-}
-puts $report "\nclock trim: [expr {[llength $trims] / 2}] leaves, $trim_count buffers"
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -repair_tns 100
 }
@@ -219,23 +129,15 @@ check_placement -verbose
 # while routing them, such as beside the rails. That gave hundreds of
 # markers on nets that the router cannot rip up in its first three
 # iterations, each of which takes as long as a full pass, so the route never
-# converged. The rules come off for the route on every net that keeps its
-# wires, and go back on after it. The router writes the wires it keeps
-# without their rule, so a copy of each kept wire is taken here and put back
-# after the route, and those nets come out exactly as the route stage made
-# them. A net routed again keeps its rule and is routed with it.
+# converged. The rules come off for the route and go back on the nets after it.
+# The router then writes the clock wires with default-rule paths, their shapes
+# unchanged, and a clock net routed again here gets default spacing.
 set rules {}
-set kept_wires {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [dict exists $changed [$net getName]]} continue
+  if {$rule eq "NULL"} continue
   lappend rules $net $rule
   $net setNonDefaultRule NULL
-  if {[$net getWire] ne "NULL"} {
-    set copy [odb::dbWire_create $block]
-    $copy append [$net getWire]
-    dict set kept_wires $net $copy
-  }
 }
 
 # DETAILED ROUTE
@@ -277,10 +179,6 @@ for {set attempt 1} {1} {incr attempt} {
   lappend stopped $pin_name
 }
 foreach {net rule} $rules { $net setNonDefaultRule $rule }
-dict for {net copy} $kept_wires {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  $copy attach $net
-}
 set markers [detailed_route_num_drvs]
 
 # The database goes under a name of its own until the verdict below, and is
