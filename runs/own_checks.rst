@@ -52,6 +52,18 @@ ECO stage verdict        routed database of a014574 (G1's marker that no        
                                                                                 over 1.0 um``, exit 1
 ``cts.tcl`` balance      placed database of a9a13d4, nested entries and trunk   ``branch balance: the latest clk arrival
                          sinks balanced as they stand                           rose from 404.6 to 470.5 ps``, exit 1
+``read_gds.py``          release 1.0's hand-off GDS (0982578)                   ``GDS CHECK FAIL: macro cell
+                                                                                fakeram_256x128 empty; macro cell
+                                                                                fakeram_256x64 empty; layer 31/0 not
+                                                                                in the kit's list``, exit 1
+``read_gds.py``          that GDS with a box on 999/0, with the top cell        ``layer 999/0 not in the kit's list``;
+                         renamed, and with the ``clk`` label removed            ``no top cell narooma_vnf``; ``1 signal
+                                                                                pins without a label: clk``, exit 1
+``gds_abstracts.py``     a macro name that is not in the GDS, cells already     ``GDS ABSTRACTS FAIL: macro cell
+                         filled, a LEF that is truncated or has no ``SIZE``     fakeram_512x8 not in 6_final.gds`` and
+                                                                                one reason for each other input, exit 1
+``db_digest.py``         a database that is missing, not a database, or a       exit 1 without a report; a truncated
+                         truncated ``.odb``                                     ``.odb`` crashes OpenROAD's reader (139)
 ======================== ====================================================== ==========================================
 
 On the placed database of commit b8c69e1 ``make scan-sim`` passed all 16 chains in 150 s and ``make xsim`` passed in
@@ -71,3 +83,11 @@ DEF shows nowhere near it: the decoder placed the first X of each path at the pr
 junction from the last point read rather than from the point it names. It now reads an X followed by a Y as one
 point and starts a junction or short from its named point, as the database's own decoder does, and still fails on
 the net drawn into the notch.
+
+The GDS read passes on release 1.0's layout once the GDS stage leaves out the notch's placement blockage and the
+hand-off copy carries the fakeram abstracts: one top cell ``narooma_vnf`` equal to the abstract (214.056 x 133.920
+um, with its DIEAREA outline on 235/0), four fakeram instances with 760 and 395 shapes in their two cells, 177 of 177
+signal pins labelled on their pin shapes (40/2 and 50/2), and 48 layers, all of them the kit's. Streamed that way,
+release 1.0's GDS differs from the released one only in the missing 31/0 shape, and sign-off's drc and lvs passed on
+it (``signoff run --only drc,lvs`` on the layout of 0982578).
+

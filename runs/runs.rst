@@ -34,4 +34,14 @@ Run Commit   Stage          Cells       WNS (ps)   TNS (ps)     Hold     Overflo
 11  0982578  clock tree     59,340      -0.5       -0.5         +9.7     n/a      n/a   8,408.5     Release run
 11  0982578  global route   59,552      +1.9       0            +10.9    0        n/a   8,431.6     Release run
 11  0982578  sign-off       59,552      +12.6      0            +3.0     0        0     8,431.6     Release run
+12  trial 2  clock tree     57,818      0.0        0            +6.0     n/a      n/a   8,297.6     Clock trim and hold on extraction
+12  trial 2  global route   57,994      +8.1       0            +6.0     0        n/a   8,319.0     Clock trim and hold on extraction
+12  e717de5  clock tree     57,217      0.0        0            +6.0     n/a      n/a   8,248.7     Clock trim and hold on extraction
+12  e717de5  global route   57,416      +8.8       0            +2.0     0        n/a   8,271.4     Clock trim and hold on extraction
+12  trial    ECO on 0982578 59,589      +12.6      0            +1.2     0        0     8,434.6     Clock trim and hold on extraction
+12  e717de5  routed         57,416      +13.1      0            -2.5     0        0     8,271.4     Clock trim and hold on extraction
+12  90bc821  ECO            stopped     n/a        n/a          n/a      n/a      636   n/a         Clock trim and hold on extraction
+13  90bc821  clock tree     57,217      0.0        0            +6.0     n/a      n/a   8,248.7     Clock trim and hold on extraction
+13  90bc821  global route   57,416      +8.8       0            +2.0     0        n/a   8,271.4     Clock trim and hold on extraction
+13  90bc821  routed         57,416      +13.1      0            -2.5     0        0     8,271.4     Clock trim and hold on extraction
 === ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================

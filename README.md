@@ -67,7 +67,7 @@ Closed:
 - constraints for the `func` and `shift` modes, and the flow from synthesis to GDS on the L floorplan: power grid,
   scan swap and stitch, bit slices, clock trees with gates beside their roots, a two-corner balance of branches and
   leaves and early macros, scan order by clock arrival, global and detailed route on M2 to M7, an ECO stage on the
-  routed database, and the hand-off views with their read check (flow/, scripts/);
+  routed database, and the hand-off views with their read check, which reads the GDS too (flow/, scripts/);
 - sign-off configuration with the locked limits, the clock-domain crossing entries and the IR-drop feed points at
   the assumed bump sites (signoff/); signoff/pending is empty;
 - own checks, each shown failing on a bad input: floorplan and scan targets, the fakeram model test, the scan shift
@@ -77,19 +77,33 @@ Closed:
   marker that no route can mend (runs/eco_repair.rst);
 - release 1.0 at commit 0982578: its clean-checkout sign-off and release runs, and the hand-off views built and read
   from its layout (runs/release.rst);
+- the hand-off GDS read as an integrator would (`scripts/read_gds.py`): on release 1.0's GDS it failed on the two
+  empty fakeram cells and on one shape on layer 31/0, outside the kit's layers. The GDS stage now leaves out that
+  shape (the notch's placement blockage), and the hand-off GDS carries each fakeram cell's LEF abstract; sign-off's
+  drc and lvs passed on release 1.0's layout streamed that way (runs/own_checks.rst);
+- tools for the next release's work: `make db-digest`, which compares stage databases of two runs, and
+  `make clock-drift`, which places the routed clock skew's drift by hop, branch and wire;
 - CI: model tests, bench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early`
   on the placed database and the floorplan check.
 
-Open:
+Open (release 1.1, runs/clock_trim_and_hold.rst):
 - 2,628 hold buffers remain. Most sit on short register-to-register and scan paths at FF, where the 8 ps hold
-  uncertainty and the flow's 12 ps repair margin set the need rather than skew (runs/clock_tree_balance.rst,
-  runs/release.rst).
-- the clock skew at SS after routing (42.7 ps) is nearly twice the tree stage's estimate (23.4 ps). On a9a13d4 the
-  early sinks were whole branches (lane 0's divider, which spans G2 and DET, and `g_tag[10]`), whose long clock
-  wires extraction finds faster than the M5 estimate; the balance does not yet measure them on routed parasitics.
+  uncertainty and the flow's 12 ps repair margin set the need rather than skew. On release 1.0, 95% of the endpoints
+  near their hold limit lost at most 2.8 ps from global route to extraction, so a 6 ps margin with the rest repaired
+  on the extraction would do; with it the clock tree stage kept 1,522 fewer cells. That repair runs in the ECO stage,
+  which has not yet finished such a layout.
+- the clock skew at SS after routing (42.7 ps) is nearly twice the tree stage's estimate (23.8 ps). The long clock
+  wires extract at 0.10 to 0.14 fF/um (the estimate has 0.17), partly on M6, by amounts that differ net by net, so
+  that no single wire model removes the drift (5.1 ps sd at best). A trim of the early leaves on the routed block's
+  extraction took release 1.0's skew to 31.3 ps at SS and 23.0 ps at FF with 35 buffers, but on a layout with a
+  lighter leaf balance it had 333 leaves to trim, and that ECO's detailed route stopped twice on pins without access
+  point (DRT-1231) after about 30 minutes each. Its next form should change fewer nets.
 - the flow does not repeat exactly at a fixed thread count: the installed `optimize_mirroring` at the end of the
-  clock tree stage mirrored two cells differently in the release run than in that of a9a13d4, from the same placed
-  database, and the layouts differ from global route on (runs/release.rst).
+  clock tree stage mirrors cells differently from run to run (runs/release.rst). Without it the back end repeated
+  byte for byte through detailed route (clock tree and global route three times, detailed route twice), but that
+  change waits for a signed-off layout with it.
+- 1,303 balance buffers and 8.3 mW of clock power, of which the leaf balance takes 856 buffers; a window of 12 ps at
+  SS and 8 ps at FF around the latest leaf took 239.
 
 Runs and their records are in runs/, and `runs/signoff.csv` holds the figures of the recorded sign-off run.
 
@@ -98,14 +112,22 @@ Runs and their records are in runs/, and `runs/signoff.csv` holds the figures of
 Release 1.0 is commit 0982578. From a clean checkout of it, beside the locked limits, `make signoff` gave
 `SIGNOFF PASS` (28 passed), `signoff run signoff/narooma_vnf.toml --release` gave `SIGNOFF PASS` (29 passed, the
 figures within the recorded `runs/signoff.csv`), and `make handoff` and `make handoff-check` built and read every
-hand-off view (runs/release.rst). Nothing is open in signoff/pending. The commits after 0982578 change only
-documents and run records, so a checkout of a later commit runs the same scripts on the same RTL.
+hand-off view (runs/release.rst). Nothing is open in signoff/pending. Because the installed `optimize_mirroring`
+does not repeat, a rebuild of 0982578 gives one of two layouts, both signed off: the recorded one (setup +12.6 ps at
+SS, hold +3.0 ps at FF) and one with setup +11.1 ps and hold +9.6, +8.2 and +3.5 ps at SS, TT and FF, which a
+clean-checkout rebuild of fc905e7 (the same scripts) gave with `SIGNOFF PASS` (28 passed).
+
+The flow scripts on main (flow/) are those of 0982578. The Makefile's GDS stage now leaves out the notch's placement
+blockage, so a rebuild's `6_final.gds` lacks that one shape on layer 31/0, and `make handoff` fills the fakeram cells
+of the hand-off GDS with their LEF abstracts. The other commits after 0982578 add tools and documents. Release 1.1
+is open (above).
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed off. It also
 uses OpenROAD-flow-scripts with its ASAP7 platform ($FLOW_HOME), Yosys with `read_slang`, OpenROAD, KLayout, Verilator,
-Icarus Verilog, KLayout's Python module ($PYTHON_EXE) for the layout picture, and Python 3 with NumPy and pytest.
+Icarus Verilog, KLayout's Python module ($PYTHON_EXE) for the layout picture and the hand-off GDS, and Python 3 with
+NumPy and pytest.
 
 ## Use
 
@@ -115,10 +137,12 @@ Icarus Verilog, KLayout's Python module ($PYTHON_EXE) for the layout picture, an
 | `make model-test` | the model's unit tests |
 | `python3 model/make_vectors.py` | regenerates tests/cases/ |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement (LANES=3 for the trial count) |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the back-end stages (`ECO_HOLD_TARGET=6` sends a clean layout through the ECO's repair path) |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the back-end stages (`ECO_HOLD_TARGET=6` raises the hold that the ECO keeps from 3 ps to 6 ps) |
 | `make handoff` | GDS, abstract LEF, netlists, SDC of each mode, Liberty of each corner, SPEF and the slice script in build/narooma_vnf/handoff/ |
-| `make handoff-check` | reads every hand-off view as an integrator would, and fails on any failed read |
+| `make handoff-check` | reads every hand-off view as an integrator would, the GDS among them, and fails on any failed read |
 | `make path-report`, `make hold-classes` | the five worst setup (SS) and hold (FF) paths of the final layout, and its hold buffers by class |
+| `make clock-drift` | clock arrivals of the tree stage's estimate against the final extraction, by hop, branch and wire |
+| `make db-digest DIGEST_DB=...` | a digest of a stage database (every instance's placement, every net's pins and wiring) for comparing runs |
 | `make own-checks` | scan shift simulation through all 16 chains and the four-state simulation of the latest netlist |
 | `make signoff` | everything to GDS, the own checks and the whole `signoff` run, recorded in runs/signoff.csv |
 | `make bump-sources` | rewrites the IR-drop feed points (signoff/narooma_vnf.power.toml) from the grid |
