@@ -6,6 +6,8 @@ import sys
 
 import klayout.db as db
 
+from read_gds import Unreadable as Failure, require_file
+
 OUTLINE_LAYER = "BOUNDARY"
 
 # The kit's stream map has no obstruction purpose. Obstructions go on datatype 4,
@@ -13,16 +15,6 @@ OUTLINE_LAYER = "BOUNDARY"
 # the kit's net purpose.
 OBSTRUCTION_DATATYPE = 4
 
-
-class Failure(Exception):
-    pass
-
-
-def require_file(path):
-    if not os.path.isfile(path):
-        raise Failure(f"{path}: no such file")
-    if not os.access(path, os.R_OK):
-        raise Failure(f"{path}: not readable")
 
 
 # ==============================================================================
