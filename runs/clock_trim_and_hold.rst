@@ -2,10 +2,12 @@ Clock trim and hold on extraction
 =================================
 
 Release 1.0 (commit 0982578) left 2,628 hold buffers, a routed clock skew of 42.7 ps at SS against the tree stage's
-23.8 ps, 1,303 balance buffers and a clock tree stage that did not repeat. We read its layout for the causes, changed
-the clock tree and ECO stages (commits e717de5 and 90bc821), judged the changes at the clock tree and global route
-stages from release 1.0's placed database, and tried the new ECO stage on release 1.0's routed database. Timing at SS
-is setup, hold is at FF unless named, and every path through a fakeram is an estimate.
+23.8 ps, 1,303 balance buffers and a clock tree stage that did not repeat. We read its layout for the causes
+(``make clock-drift``, commit 90bc821), changed the clock tree and ECO stages (commit e717de5), judged the changes at
+the clock tree and global route stages from release 1.0's placed database, and tried the new ECO stage on release
+1.0's routed database and on a layout of the new scripts. That ECO did not finish, no layout of these scripts was
+signed off, and main went back to release 1.0's flow scripts (commit 593a82f). Timing at SS is setup, hold is at FF
+unless named, and every path through a fakeram is an estimate.
 
 Routed skew
 -----------
@@ -47,8 +49,8 @@ is therefore trimmed where the wires are known, on the extraction of the routed 
 Hold margin
 -----------
 
-On release 1.0 the hold slack at FF of each endpoint moved from global route to extraction by a median of -0.6 ps,
-and by -2.8 ps or less for 95% of the 6,372 endpoints within 20 ps of their limit (1%: -4.7 ps). The pre-route margin
+On release 1.0, for the 6,372 endpoints within 20 ps of their hold limit at global route, the hold slack at FF moved
+to extraction by a median of -0.6 ps, and by -2.8 ps or less for 95% of them (1%: -4.7 ps). The pre-route margin
 becomes the 3 ps that the block keeps at FF plus those 2.8 ps, 6 ps in place of 12. ``make hold-classes`` on release
 1.0 counts the links whose slack before repair was under each margin: 2,156 of its 2,461 buffered links under 12 ps,
 772 under 6 ps.
@@ -73,7 +75,7 @@ Clock tree and global route trials
 ----------------------------------
 
 Both trials ran the stages on 8 threads from release 1.0's placed database (``6_place.odb``, byte for byte the same
-in both releases). Trial 2 has the 6 ps margin alone, trial 3 also the leaf window (the committed scripts). Skew is
+in both releases). Trial 2 has the 6 ps margin alone, trial 3 also the leaf window (the scripts of e717de5). Skew is
 that of ``clk`` with each stage's own estimate.
 
 =============================== ================== ================== ==================
@@ -124,18 +126,20 @@ both), and the other 11 were routed again because the trim changed them. 2,831 o
 
 Two faults showed. Hold fell to +1.2 ps, since the repair had timed the trimmed leaves with the stale extraction of
 their changed nets and found only two paths to mend; and the leaves at 382.0 ps, early at SS but not at FF, took no
-string, since the middle of the window could not be reached at both corners. Hence the last two changes above. Timed
-the new way, the same 35 trims predicted the extracted arrival of every register after that ECO to within 0.55 ps at
-SS and 0.35 ps at FF (sd; worst -5.8 and -3.5 ps), and showed hold at 0.3 ps before repair where the first
-version had seen 3.0 ps. With the new string
-choice the same routed database takes 186 trims and an estimated skew of 25.7 ps at SS and 19.2 ps at FF.
+string, since the middle of the window could not be reached at both corners. Hence the string choice and the
+estimate under the extraction above. Timed the new way, the same 35 trims predicted the extracted arrival of every
+register after that ECO to within 0.55 ps at SS and 0.35 ps at FF (sd; worst -5.8 and -3.5 ps), and showed hold at
+0.3 ps before repair where the first version had seen 3.0 ps. With the new string choice the same routed database
+takes 186 trims and an estimated skew of 25.7 ps at SS and 19.2 ps at FF.
 
 Development run
 ---------------
 
-A clean checkout of commit 90bc821 beside the lock started ``make signoff`` as the release candidate of release 1.1
-(the candidate run below). Next to its first stages, the routed layout of trial 3 took the committed ECO on 8 threads. The route stage from trial 3's global route database took 76 minutes with a peak of 22.8 GB and ended with
-no marker (14,182, 1,706, 1,050, 14 and 0 after its five iterations). Its extraction gave::
+We ran the route stage from trial 3's global route database on 8 threads. It took 76 minutes with a peak of
+22.8 GB and ended with no marker (14,182, 1,706, 1,050, 14 and 0 after its five iterations). A clean checkout of
+commit 90bc821 beside the lock then started ``make signoff`` as the release candidate of release 1.1 (the candidate
+run below), and next to its first stages the routed layout of trial 3 took the committed ECO on 8 threads. The
+extraction gave::
 
     setup WNS 13.1 ps, TNS 0.0 ps (slow)
     hold WNS 2.2 ps, TNS 0.0 ps (slow)
@@ -176,10 +180,13 @@ Stage           Runs                                                   Databases
 clock tree      trial 3, a repeat of it, the candidate run             byte for byte the same
 global route    trial 3, a repeat of it, the candidate run             byte for byte the same
 detailed route  trial 3, the candidate run (4,358 s)                   byte for byte the same
+ECO extraction  the development run, the candidate run                 the same SPEF but its date line
 =============== ====================================================== ================================
 
 The digests of the clock tree databases (``make db-digest``: 60,743 instances, 57,706 nets) and of the global route
-databases also match. The ECO stage was not run twice to its end.
+databases also match. The candidate run's ECO report matched the development run's line for line through the trim
+list, and the stop that ended this work ended that run in its detailed route, so the ECO stage was not run twice to
+its end.
 
 Not checked
 -----------
@@ -187,4 +194,4 @@ Not checked
 - No layout of these scripts was signed off. The flow on main went back to release 1.0's scripts (commit 593a82f).
 - Hold buffers, clock power and placed cells of a finished layout: the figures above stop at the routed database.
 - The trim's effect on setup, beyond the estimate on release 1.0's routed block (unchanged at +12.6 ps).
-- Whether the ECO stage repeats, since its first run was stopped.
+- Whether the ECO stage repeats to its end, since both of its runs were stopped.
