@@ -2,6 +2,8 @@ source flow/scripts/platform.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/slice_report.tcl
 source flow/scripts/timing_report.tcl
+source flow/scripts/balance.tcl
+source flow/scripts/tree_trim.tcl
 source scripts/measure.tcl
 source $::env(OUTLINE)
 
@@ -17,15 +19,64 @@ set report [open $build/10_eco.rpt w]
 puts $report "routed (extracted parasitics)"
 report_timing_figures $block $report
 
+# CLOCK TRIM
+# The tree is balanced on placement estimates, and whole branches come out up
+# to 25 ps early after extraction, mostly behind the long trunk wires whose
+# delay the estimate misses (runs/clock_trim_and_hold.rst). Every register of
+# a clock is brought within 24 ps at SS and 16 ps at FF of the latest one, with
+# strings of balance cells placed as high in the tree as a string fits a whole
+# subtree (flow/scripts/tree_trim.tcl), so that the route changes few nets.
+# The 6 ps at SS and 4 ps at FF left under the release targets of 30 and
+# 20 ps cover the estimate of the changed nets (0.55 ps sd, worst -5.8 ps on
+# the first trial).
+set trim_slow 24.0
+set trim_fast 16.0
+set trims {}
+
+proc clock_times {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    dict set times [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK] \
+      [lmap corner {slow fast} {sta::time_sta_ui [dict get $corners $corner]}]
+  }
+  return $times
+}
+proc report_skew {report clock times what} {
+  set slow [lmap t [dict values $times] {lindex $t 0}]
+  set fast [lmap t [dict values $times] {lindex $t 1}]
+  puts $report [format "%s %s: %d registers, %.1f to %.1f ps at SS (skew %.1f), %.1f to %.1f ps at FF (skew %.1f)" \
+    $clock $what [dict size $times] [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
+    [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
+    [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] \
+    [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}]]
+}
+foreach clock {clk pclk} {
+  set times [clock_times $clock]
+  set clock_trims [tree_trims $times $trim_slow $trim_fast]
+  foreach {entry string} $clock_trims {
+    lassign [dict get $::tree_trim_span $entry] lo_slow hi_slow lo_fast hi_fast
+    puts $report [format "  %-66s %5d regs  SS %5.1f-%5.1f  FF %5.1f-%5.1f ps  %s" \
+      [[$entry getInst] getName]/[[$entry getMTerm] getName] [dict get $::tree_trim_registers $entry] \
+      $lo_slow $hi_slow $lo_fast $hi_fast $string]
+  }
+  report_skew $report $clock $times "extracted"
+  puts $report "$clock: [expr {[llength $clock_trims] / 2}] subtrees to trim"
+  lappend trims {*}$clock_trims
+}
+
+# The routed block's setup WNS at SS: the trim must not leave setup below it.
+set setup_routed [sta::worst_slack -max -scene slow]
+
 # NOTHING TO REPAIR
-# With hold and setup met and no router marker, the routed database goes on
-# unchanged, since every incremental route takes as long as the router's first
-# iterations on the whole block. The hold margin below applies only once a
-# repair runs.
-# A hold target above zero (ECO_HOLD_TARGET, in ps) sends a database that is
-# clean to the repair path as well, to try that path on a finished layout.
-set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.0}]
-set hold_margin [expr {max(3.0, $hold_target)}]
+# With no leaf to trim, hold at least 3 ps at every corner, setup met and no
+# router marker, the routed database goes on unchanged, since every incremental
+# route takes as long as the router's first iterations on the whole block. The
+# block keeps the 3 ps for flat timing at the top. The repair aims 1 ps higher,
+# since it estimates the new buffers' wires before they are routed (5.3 ps for
+# 6 ps on the routed block of d13cf97).
+set hold_keep [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 3.0}]
+set hold_margin [expr {$hold_keep + 1.0}]
 set markers_before 0
 if {[file exists $build/9_route.drc]} {
   set drc [open $build/9_route.drc]
@@ -34,7 +85,7 @@ if {[file exists $build/9_route.drc]} {
   }
   close $drc
 }
-if {[sta::worst_slack -min] >= $hold_target && [sta::worst_slack -max] >= 0 && $markers_before == 0} {
+if {![llength $trims] && [sta::worst_slack -min] >= $hold_keep && [sta::worst_slack -max] >= 0 && $markers_before == 0} {
   puts $report "\nnothing to repair: the routed database is written unchanged"
   close $report
   puts [exec cat $build/10_eco.rpt]
@@ -51,13 +102,45 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Fill comes out first, so that new and resized cells can take its place. Hold
-# keeps a small margin for the few picoseconds that the block loses in flat
-# timing at the top. Setup is repaired only where it fails.
+# Fill comes out first, so that new and resized cells can take its place. The
+# trim goes in before the timing repair, which then sees the clock as it will
+# be. Setup is repaired only where it fails.
 remove_fillers
 global_route -start_incremental
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -repair_tns 100
+
+# The placement estimate goes in under the extraction, so that every net that
+# the trim or the repair changes is estimated again, as the clock tree stage
+# estimates it, while the others keep their extracted parasitics. Without it
+# a changed net kept a stale extraction that missed its new pins, and the
+# first trial ended 1.8 ps below its hold estimate at FF.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/10_eco_start.spef
+}
+set trim_count 0
+set dbu [$block getDbUnitsPerMicron]
+foreach {entry string} $trims {
+  set inst [$entry getInst]
+  lassign [$inst getLocation] x y
+  foreach cell $string {
+    insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/[[$entry getMTerm] getName]"] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_trim_$trim_count -net_name clknet_trim_$trim_count
+    incr trim_count
+  }
+}
+puts $report "\nclock trim: [expr {[llength $trims] / 2}] subtrees, $trim_count buffers"
+foreach clock {clk pclk} {
+  report_skew $report $clock [clock_times $clock] "estimated after the trim"
+}
+# Setup is repaired where the trim left it below the routed block's WNS, and
+# only on those paths.
+set setup_trimmed [sta::worst_slack -max -scene slow]
+puts $report [format "setup WNS at SS %.1f ps after the trim, %.1f ps routed" $setup_trimmed $setup_routed]
+if {$setup_trimmed < 0 || $setup_trimmed < $setup_routed} {
+  repair_timing -setup -setup_margin [expr {max($setup_routed, 0.0)}] -repair_tns 100
+  puts $report [format "setup WNS at SS %.1f ps after its repair" [sta::worst_slack -max -scene slow]]
 }
 repair_timing -hold -hold_margin $hold_margin
 
@@ -129,23 +212,31 @@ check_placement -verbose
 # while routing them, such as beside the rails. That gave hundreds of
 # markers on nets that the router cannot rip up in its first three
 # iterations, each of which takes as long as a full pass, so the route never
-# converged. The rules come off for the route and go back on the nets after it.
-# The router then writes the clock wires with default-rule paths, their shapes
-# unchanged, and a clock net routed again here gets default spacing.
+# converged. The rules come off for the route on every net that keeps its
+# wires, and go back on after it. The router writes the wires it keeps
+# without their rule, so a copy of each kept wire is taken here and put back
+# after the route, and those nets come out exactly as the route stage made
+# them. A net routed again keeps its rule and is routed with it.
 set rules {}
+set kept_wires {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} continue
+  if {$rule eq "NULL" || [dict exists $changed [$net getName]]} continue
   lappend rules $net $rule
   $net setNonDefaultRule NULL
+  if {[$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set kept_wires $net $copy
+  }
 }
 
 # DETAILED ROUTE
 # A pin far from any change can be left without an access point in the
-# routed block, and the router then stops (DRT-1231). That pin's net loses its
-# wires and the route starts again. If the same pin stops it twice, every net
-# on its cell and on the cells beside it is routed again. Every attempt costs
-# a pass over the whole block, so there are three at most.
+# routed block, and the router then stops (DRT-1231). Every such pin's net
+# loses its wires and the route starts again. If a pin stops it twice, every
+# net on its cell and on the cells beside it is routed again. Every attempt
+# costs a pass over the whole block, so there are three at most.
 set route_iterations 10
 set stopped {}
 for {set attempt 1} {1} {incr attempt} {
@@ -153,32 +244,42 @@ for {set attempt 1} {1} {incr attempt} {
   set failed [catch {detailed_route -output_drc $build/10_eco.drc -verbose 1 -droute_end_iter $route_iterations} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} break
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+  set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]]
+  if {$attempt == 3 || ![llength $pins]} {
     utl::error DRT 9002 "the ECO route stopped in attempt $attempt: $message"
   }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  if {$pin_name ni $stopped} {
-    destroy_wires $net
-    puts $report "route attempt $attempt stopped at $pin_name without access, [$net getName] routed again"
-  } else {
-    set box [$inst getBBox]
-    set near [expr {2 * [$block getDbUnitsPerMicron]}]
-    set count 0
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $near || [$other_box xMin] > [$box xMax] + $near} continue
-      if {[$other_box yMax] < [$box yMin] - $near || [$other_box yMin] > [$box yMax] + $near} continue
-      foreach iterm [$other getITerms] {
-        if {[$iterm getNet] ne "NULL"} { destroy_wires [$iterm getNet]; incr count }
+  foreach pin_name $pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} { set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] }
+    if {$inst eq "NULL"} { utl::error DRT 9004 "the ECO route stopped at $pin_name, whose cell is not in the block" }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$pin_name ni $stopped} {
+      destroy_wires $net
+      puts $report "route attempt $attempt stopped at $pin_name without access, [$net getName] routed again"
+    } else {
+      set box [$inst getBBox]
+      set near [expr {2 * [$block getDbUnitsPerMicron]}]
+      set count 0
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $near || [$other_box xMin] > [$box xMax] + $near} continue
+        if {[$other_box yMax] < [$box yMin] - $near || [$other_box yMin] > [$box yMax] + $near} continue
+        foreach iterm [$other getITerms] {
+          if {[$iterm getNet] ne "NULL"} { destroy_wires [$iterm getNet]; incr count }
+        }
       }
+      puts $report "route attempt $attempt stopped at $pin_name again, $count nets around it routed again"
     }
-    puts $report "route attempt $attempt stopped at $pin_name again, $count nets around it routed again"
+    lappend stopped $pin_name
   }
-  lappend stopped $pin_name
+  flush $report
 }
 foreach {net rule} $rules { $net setNonDefaultRule $rule }
+dict for {net copy} $kept_wires {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  $copy attach $net
+}
 set markers [detailed_route_num_drvs]
 
 # The database goes under a name of its own until the verdict below, and is
