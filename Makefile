@@ -102,8 +102,9 @@ route: global-route
 eco: route
 	$(STAGE) --name 10_eco --output $(BUILD)/10_eco.odb \
 	  --inputs $(BUILD)/9_route.odb $(BACKEND) $(SDC) flow/scripts/eco.tcl flow/scripts/extract.tcl \
-	  flow/scripts/timing_report.tcl flow/scripts/balance.tcl flow/scripts/tree_trim.tcl \
+	  flow/scripts/timing_report.tcl flow/scripts/balance.tcl flow/scripts/tree_trim.tcl flow/scripts/clock_trim.tcl flow/scripts/repair.tcl \
 	  -- sh -c 'env $(FLOW_ENV) DB=$(BUILD)/9_route.odb SPEF=$(BUILD)/10_eco_start.spef $(OPENROAD) flow/scripts/extract.tcl && \
+	  env $(FLOW_ENV) $(OPENROAD) flow/scripts/clock_trim.tcl && \
 	  env $(FLOW_ENV) $(OPENROAD) flow/scripts/eco.tcl'
 
 # The final database under the name sign-off reads, then timing at each corner
@@ -259,7 +260,7 @@ signoff: gds
 # Report excerpts for the run records: the five worst setup paths at SS and
 # hold paths at FF of the final layout, and its hold buffers by class with
 # their slack before repair (build/narooma_vnf/6_final.paths_*, .hold_classes)
-.PHONY: path-report hold-classes clock-drift
+.PHONY: path-report hold-classes cell-classes clock-drift
 
 path-report:
 	for corner in slow fast; do \
@@ -270,6 +271,11 @@ path-report:
 hold-classes:
 	DB=$(FINAL_DB) SPEF=$(BUILD)/6_final.spef SCAN_CHAINS=$(BUILD)/scan_chains.txt REPORT=$(BUILD)/6_final.hold_classes \
 	  $(FLOW_ENV) $(OPENROAD) scripts/hold_classes.tcl
+
+# Placed cells of the final layout by origin, for the specification's Size
+# table (build/narooma_vnf/6_final.cell_classes)
+cell-classes:
+	DB=$(FINAL_DB) REPORT=$(BUILD)/6_final.cell_classes $(OPENROAD) scripts/cell_classes.tcl
 
 # Clock arrival at every tree pin of the clock tree stage's database with its
 # placement estimate and of the final layout with its SPEF, and the drift

@@ -7,69 +7,32 @@ source flow/scripts/tree_trim.tcl
 source scripts/measure.tcl
 source $::env(OUTLINE)
 
-set block [open_stage $build/9_route.odb {slow fast} 1]
+set block [open_stage $build/10_trim.odb {slow fast} 1]
 
 # EXTRACTED PARASITICS
-# The routed block is timed as sign-off times it, from its own extraction
-# (flow/scripts/extract.tcl, run before this session) at both corners.
+# The routed block, its clock tree trimmed by flow/scripts/clock_trim.tcl
+# (no wire changed), is timed as sign-off times it, from the routed block's
+# own extraction (flow/scripts/extract.tcl) at both corners, and with the
+# constraints read afresh, so that the port budgets follow the trimmed tree
+# as they do at sign-off.
 foreach corner {slow fast} {
   read_spef -corner $corner $build/10_eco_start.spef
 }
 set report [open $build/10_eco.rpt w]
-puts $report "routed (extracted parasitics)"
+puts $report "routed and trimmed (extracted parasitics)"
 report_timing_figures $block $report
 
-# CLOCK TRIM
-# The tree is balanced on placement estimates, and whole branches come out up
-# to 25 ps early after extraction, mostly behind the long trunk wires whose
-# delay the estimate misses (runs/clock_trim_and_hold.rst). Every register of
-# a clock is brought within 24 ps at SS and 16 ps at FF of the latest one, with
-# strings of balance cells placed as high in the tree as a string fits a whole
-# subtree (flow/scripts/tree_trim.tcl), so that the route changes few nets.
-# The 6 ps at SS and 4 ps at FF left under the release targets of 30 and
-# 20 ps cover the estimate of the changed nets (0.55 ps sd, worst -5.8 ps on
-# the first trial).
-set trim_slow 24.0
-set trim_fast 16.0
-set trims {}
-
-proc clock_times {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set times {}
-  dict for {pin corners} $pins {
-    dict set times [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK] \
-      [lmap corner {slow fast} {sta::time_sta_ui [dict get $corners $corner]}]
-  }
-  return $times
-}
-proc report_skew {report clock times what} {
-  set slow [lmap t [dict values $times] {lindex $t 0}]
-  set fast [lmap t [dict values $times] {lindex $t 1}]
-  puts $report [format "%s %s: %d registers, %.1f to %.1f ps at SS (skew %.1f), %.1f to %.1f ps at FF (skew %.1f)" \
-    $clock $what [dict size $times] [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
-    [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
-    [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] \
-    [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}]]
-}
-foreach clock {clk pclk} {
-  set times [clock_times $clock]
-  set clock_trims [tree_trims $times $trim_slow $trim_fast]
-  foreach {entry string} $clock_trims {
-    lassign [dict get $::tree_trim_span $entry] lo_slow hi_slow lo_fast hi_fast
-    puts $report [format "  %-66s %5d regs  SS %5.1f-%5.1f  FF %5.1f-%5.1f ps  %s" \
-      [[$entry getInst] getName]/[[$entry getMTerm] getName] [dict get $::tree_trim_registers $entry] \
-      $lo_slow $hi_slow $lo_fast $hi_fast $string]
-  }
-  report_skew $report $clock $times "extracted"
-  puts $report "$clock: [expr {[llength $clock_trims] / 2}] subtrees to trim"
-  lappend trims {*}$clock_trims
-}
-
-# The routed block's setup WNS at SS: the trim must not leave setup below it.
-set setup_routed [sta::worst_slack -max -scene slow]
+# The routed block's setup WNS at SS before the trim, which the repair keeps
+set channel [open $build/10_trim.setup]
+set setup_routed [string trim [read $channel]]
+close $channel
+if {![string is double -strict $setup_routed]} { error "eco: no routed setup WNS in $build/10_trim.setup" }
+set setup_need [expr {max($setup_routed, 0.0)}]
+set setup_trimmed [sta::worst_slack -max -scene slow]
+puts $report [format "setup WNS at SS %.1f ps after the trim, %.1f ps routed" $setup_trimmed $setup_routed]
 
 # NOTHING TO REPAIR
-# With no leaf to trim, hold at least 3 ps at every corner, setup met and no
+# With hold at least 3 ps at every corner, setup not below the routed block's and no
 # router marker, the routed database goes on unchanged, since every incremental
 # route takes as long as the router's first iterations on the whole block. The
 # block keeps the 3 ps for flat timing at the top. The repair aims 1 ps higher,
@@ -85,8 +48,8 @@ if {[file exists $build/9_route.drc]} {
   }
   close $drc
 }
-if {![llength $trims] && [sta::worst_slack -min] >= $hold_keep && [sta::worst_slack -max] >= 0 && $markers_before == 0} {
-  puts $report "\nnothing to repair: the routed database is written unchanged"
+if {[sta::worst_slack -min] >= $hold_keep && $setup_trimmed >= $setup_need && $markers_before == 0} {
+  puts $report "\nnothing to repair: the trimmed routed database is written as it is, with no route"
   close $report
   puts [exec cat $build/10_eco.rpt]
   report_slices $block $build/10_eco.slices
@@ -95,51 +58,36 @@ if {![llength $trims] && [sta::worst_slack -min] >= $hold_keep && [sta::worst_sl
 }
 
 # START POINT
-# Every cell keeps its master and place unless the repair changes it.
+# Every cell keeps its footprint and place unless the repair changes it. A
+# cell moved to another threshold flavour keeps its footprint, pins and
+# obstructions, so its wires stay.
+proc footprint {inst} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
+}
 set start {}
 foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set start [$inst getName] [list [footprint $inst] [$inst getLocation]]
 }
 
 # REPAIR
-# Fill comes out first, so that new and resized cells can take its place. The
-# trim goes in before the timing repair, which then sees the clock as it will
-# be. Setup is repaired only where it fails.
+# Fill comes out first, so that new and resized cells can take its place.
 remove_fillers
 global_route -start_incremental
 
 # The placement estimate goes in under the extraction, so that every net that
-# the trim or the repair changes is estimated again, as the clock tree stage
-# estimates it, while the others keep their extracted parasitics. Without it
-# a changed net kept a stale extraction that missed its new pins, and the
-# first trial ended 1.8 ps below its hold estimate at FF.
+# the repair changes is estimated again, as the clock tree stage estimates
+# it, while the others keep their extracted parasitics. Without it a changed
+# net kept a stale extraction that missed its new pins, and the first trial
+# ended 1.8 ps below its hold estimate at FF.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/10_eco_start.spef
 }
-set trim_count 0
-set dbu [$block getDbUnitsPerMicron]
-foreach {entry string} $trims {
-  set inst [$entry getInst]
-  lassign [$inst getLocation] x y
-  foreach cell $string {
-    insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/[[$entry getMTerm] getName]"] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clkbuf_trim_$trim_count -net_name clknet_trim_$trim_count
-    incr trim_count
-  }
-}
-puts $report "\nclock trim: [expr {[llength $trims] / 2}] subtrees, $trim_count buffers"
-foreach clock {clk pclk} {
-  report_skew $report $clock [clock_times $clock] "estimated after the trim"
-}
 # Setup is repaired where the trim left it below the routed block's WNS, and
 # only on those paths.
-set setup_trimmed [sta::worst_slack -max -scene slow]
-puts $report [format "setup WNS at SS %.1f ps after the trim, %.1f ps routed" $setup_trimmed $setup_routed]
-if {$setup_trimmed < 0 || $setup_trimmed < $setup_routed} {
-  repair_timing -setup -setup_margin [expr {max($setup_routed, 0.0)}] -repair_tns 100
+if {$setup_trimmed < $setup_need} {
+  repair_timing -setup -setup_margin $setup_need -repair_tns 100
   puts $report [format "setup WNS at SS %.1f ps after its repair" [sta::worst_slack -max -scene slow]]
 }
 repair_timing -hold -hold_margin $hold_margin
@@ -150,7 +98,7 @@ repair_timing -hold -hold_margin $hold_margin
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} continue
+  if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [footprint $inst]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -170,7 +118,7 @@ set changed {}
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start $name] && [dict get $start $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $start $name] && [dict get $start $name] eq [list [footprint $inst] [$inst getLocation]]} {
     continue
   }
   incr touched
