@@ -139,12 +139,62 @@ foreach line [split [read $drc] \n] {
   }
 }
 close $drc
+# Signal nets on cells near a box (um), all of them when with_rules is 1, or
+# only those without a non-default rule and not of the clock
+proc nets_near {boxes near with_rules} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($near * $dbu)}]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set hit 0
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach} continue
+      if {[$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
+      set hit 1
+      break
+    }
+    if {!$hit} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {!$with_rules && ([$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK" ||
+                           ([info exists ::kept_wires] && [dict exists $::kept_wires $net]))} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# The cells beside a new or moved cell lose their wires too, apart from those
+# of the clock and of nets with a rule. On the development layout a new hold
+# buffer 1.4 um from a scan flop left that flop's scan enable without an
+# access point (DRT-1231) and its own net shorted to a kept net beside it,
+# which ten iterations of the router did not mend with the neighbours' wires
+# held (runs/clock_trim_by_flavour.rst).
+set near_um 2.0
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [dict get $start $name] eq [list [footprint $inst] [$inst getLocation]]} continue
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set neighbours 0
+if {[llength $boxes]} {
+  dict for {name net} [nets_near $boxes $near_um 0] {
+    if {![dict exists $changed $name]} { incr neighbours }
+    dict set changed $name $net
+  }
+}
 set clock_nets 0
 dict for {name net} $changed {
   if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
   destroy_wires $net
 }
-puts $report "\n$touched cells new, resized or moved; [dict size $changed] nets routed again, $marker_nets of them for router markers, $clock_nets clock nets"
+puts $report "\n$touched cells new, resized or moved; [dict size $changed] nets routed again, $marker_nets of them for router markers, $neighbours beside the changed cells, $clock_nets clock nets"
 
 # ROUTE THE CHANGES
 # Fill goes back before the detailed route, as in the route stage, so that the
@@ -180,20 +230,65 @@ foreach net [$block getNets] {
 }
 
 # DETAILED ROUTE
-# A pin far from any change can be left without an access point in the
-# routed block, and the router then stops (DRT-1231). Every such pin's net
-# loses its wires and the route starts again. If a pin stops it twice, every
-# net on its cell and on the cells beside it is routed again. Every attempt
-# costs a pass over the whole block, so there are three at most.
+# A pin can be left without an access point in the routed block, and the
+# router then stops (DRT-1231). Every such pin's net loses its wires and the
+# route starts again. If a pin stops it twice, its net and every net on the
+# cells within 2 um of it is routed again. A route that ends with markers starts again
+# with every net of a marker and every net on the cells within 2 um of one
+# without its wires (the clock's and those with a rule only where a marker
+# names them). A net with a rule that is routed again gets its rule
+# back and keeps its new wires. Every attempt costs a pass over the whole
+# block, so there are four at most.
+proc reroute {net} {
+  global kept_wires rules
+  if {[dict exists $kept_wires $net]} {
+    odb::dbWire_destroy [dict get $kept_wires $net]
+    dict unset kept_wires $net
+    foreach {ruled rule} $rules {
+      if {$ruled eq $net} { $net setNonDefaultRule $rule }
+    }
+  }
+  destroy_wires $net
+}
+proc marker_areas {file} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set areas {}
+  set nets {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net eq "NULL"} { set net [$block findNet $name] }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend areas [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    }
+  }
+  close $channel
+  return [list $areas $nets]
+}
 set route_iterations 10
+set attempts 4
 set stopped {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $build/10_eco.drc -verbose 1 -droute_end_iter $route_iterations} message]
   set route_log [utl::teeStringEnd]
-  if {!$failed} break
+  if {!$failed} {
+    set markers [detailed_route_num_drvs]
+    if {$markers == 0 || $attempt == $attempts} break
+    lassign [marker_areas $build/10_eco.drc] areas marker_nets
+    if {![llength $areas]} { utl::error DRT 9005 "the ECO route left $markers markers, but $build/10_eco.drc names no area" }
+    set nets [dict merge [nets_near $areas $near_um 0] $marker_nets]
+    dict for {name net} $nets { reroute $net }
+    puts $report "route attempt $attempt left $markers markers, [dict size $nets] nets on and beside them routed again"
+    flush $report
+    continue
+  }
   set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]]
-  if {$attempt == 3 || ![llength $pins]} {
+  if {$attempt == $attempts || ![llength $pins]} {
     utl::error DRT 9002 "the ECO route stopped in attempt $attempt: $message"
   }
   foreach pin_name $pins {
@@ -203,21 +298,13 @@ for {set attempt 1} {1} {incr attempt} {
     if {$inst eq "NULL"} { utl::error DRT 9004 "the ECO route stopped at $pin_name, whose cell is not in the block" }
     set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
     if {$pin_name ni $stopped} {
-      destroy_wires $net
+      reroute $net
       puts $report "route attempt $attempt stopped at $pin_name without access, [$net getName] routed again"
     } else {
       set box [$inst getBBox]
-      set near [expr {2 * [$block getDbUnitsPerMicron]}]
-      set count 0
-      foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $near || [$other_box xMin] > [$box xMax] + $near} continue
-        if {[$other_box yMax] < [$box yMin] - $near || [$other_box yMin] > [$box yMax] + $near} continue
-        foreach iterm [$other getITerms] {
-          if {[$iterm getNet] ne "NULL"} { destroy_wires [$iterm getNet]; incr count }
-        }
-      }
-      puts $report "route attempt $attempt stopped at $pin_name again, $count nets around it routed again"
+      set nets [dict merge [nets_near [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] $near_um 0] [dict create [$net getName] $net]]
+      dict for {name net} $nets { reroute $net }
+      puts $report "route attempt $attempt stopped at $pin_name again, [dict size $nets] nets around it routed again"
     }
     lappend stopped $pin_name
   }
@@ -228,7 +315,6 @@ dict for {net copy} $kept_wires {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   $copy attach $net
 }
-set markers [detailed_route_num_drvs]
 
 # The database goes under a name of its own until the verdict below, and is
 # written before extraction, which drops the router's patches.
