@@ -5,7 +5,9 @@ The development layout of runs/clock_trim_and_hold.rst (the scripts of e717de5 f
 routed with no marker) has a routed clock skew of 43.2 ps at SS and 23.9 ps at FF, and hold at FF of -2.5 ps on its
 own extraction. The leaf-by-leaf trim of that record took 333 leaves there, and its ECO route stopped twice on a pin
 without access point. This record covers the two ECO forms that followed, both run on that routed database and its
-extraction on 8 threads, and the release candidate run that their scripts started. Because every stage from the tree
+extraction on 8 threads. Their scripts (``flow/scripts/tree_trim.tcl``, ``clock_trim.tcl`` and ``eco.tcl``) are in
+commits a993f10 to d2041b3; the release candidate of d2041b3 failed sign-off (runs/release_1_1_candidate.rst), and
+main's flow went back to release 1.0's scripts. Because every stage from the tree
 on repeats exactly (below), a clean checkout rebuilds this same routed database, so each ECO trial here is what the
 release run's ECO stage does. Timing at SS is setup, hold is at FF unless named, and every path through a fakeram is
 an estimate.
@@ -100,3 +102,90 @@ constraints afresh::
 
 Setup did not need repair: timed as sign-off times it, the trimmed tree gives +15.2 ps, 2.1 ps more than the routed
 block. Hold repair put in 40 buffers for 43 endpoints (hold was -0.2 ps at FF and -0.1 ps at SS after the trim).
+
+ECO route with the flavour trim
+-------------------------------
+
+The 40 hold buffers then took the detailed route through two attempts (``10_eco.rpt`` and the router's lines):
+
+=========== ============================== ====================================================================
+Attempt     Markers after each iteration   End
+=========== ============================== ====================================================================
+1           183, 1                         DRT-1231 in the third iteration at ``g_third[3].word[4]``'s scan enable
+2           188, 2, 5, 1, 1, 1, 1, 1, ...  one marker left after the tenth iteration
+=========== ============================== ====================================================================
+
+The stage failed on that marker (51 minutes, peak 23.7 GB). Everything else met its aim: setup +15.0 ps, hold
++9.2 ps at SS and +3.9 ps at FF, skew 25.8 ps at SS and 15.8 ps at FF, 57,456 cells. The marker is an M2 short at
+(52.44, 65.38) um between the new hold buffer ``hold7908``'s output net and ``net5036``, a kept net of 16 loads
+beside it, and the flop whose scan enable lost its access point stands 1.4 um above the same buffer. So both stops
+come from the neighbourhood of a change, which the router could not rearrange with its neighbours' wires held; the
+pin is the same in all three ECO runs of this layout because the same area takes a hold buffer in each.
+
+Commit 1e7e788 therefore routes again, with the changed nets, every signal net on a cell within 2 um of a new or
+moved cell (clock nets and nets with a rule keep their wires), and retries a route that ends with markers with the
+nets on and around them unrouted. From the same trimmed database and extraction (``10_eco.rpt``)::
+
+    40 cells new, resized or moved; 4126 nets routed again, 0 of them for router markers, 4046 beside the changed cells, 0 clock nets
+    setup WNS 13.0 ps, TNS 0.0 ps (slow)
+    hold WNS 9.2 ps, TNS 0.0 ps (slow)
+    hold WNS 2.9 ps, TNS 0.0 ps (fast)
+    clk latency at slow: mean 402.4 ps, 387.6 to 417.1 ps, skew 29.6 ps over 8583 pins
+    clk latency at fast: mean 233.9 ps, 228.0 to 244.0 ps, skew 16.0 ps over 8583 pins
+    router markers 0
+    ECO passed: no router marker, hold and setup met
+
+The route went 3,769, 186, 85 and 0 markers in one attempt, with no pin left without access; the stage took
+31 minutes with a peak of 23.6 GB on 8 threads. But the 4,046 nets routed again beside the changes shifted the
+timing that the repair had seen: hold at FF ended at +2.9 ps, 1.1 ps under the repair's 4 ps aim and 0.1 ps under
+the 3 ps that the block keeps, setup fell from +15.2 to +13.0 ps, and the latest register at SS moved from 412.5 to
+417.1 ps (no clock net was routed again, so through the coupling of its neighbours), which took the skew at SS from
+25.8 to 29.6 ps. Commit d2041b3 adds a second repair round on the first round's extraction whenever hold is under
+3 ps at any corner or setup under the routed block's WNS.
+
+Second round
+------------
+
+The second round was tried in a session of its own on the first round's routed database and extraction (the
+release run does it in the same session as the first), with d2041b3's script::
+
+    round 2: 9 cells new, resized or moved; 1060 nets routed again, 0 of them for router markers, 1042 beside the changed cells, 0 clock nets
+    setup WNS 17.6 ps, TNS 0.0 ps (slow)
+    hold WNS 9.2 ps, TNS 0.0 ps (slow)
+    hold WNS 3.7 ps, TNS 0.0 ps (fast)
+    clk latency at slow: mean 402.4 ps, 387.6 to 417.3 ps, skew 29.7 ps over 8583 pins
+    clk latency at fast: mean 233.9 ps, 228.0 to 244.0 ps, skew 16.0 ps over 8583 pins
+    router markers 0
+
+Setup had fallen to +13.0 ps, 0.1 ps under the routed block's +13.1 ps, so the round repaired setup as well (to
++17.5 ps on its estimate, +17.6 ps extracted), and it put in 9 hold buffers for 9 endpoints. The route went 762, 21,
+2 and 0 markers; the round took 29 minutes with a peak of 23.9 GB.
+
+Summary
+-------
+
+======================= ============= =============== ================ ================ ================
+Figure                  Routed        Subtree strings Flavour, 80 nets Flavour, round 1 Flavour, round 2
+                        (e717de5)     (a993f10)       (0a82c79)        (1e7e788)        (d2041b3)
+======================= ============= =============== ================ ================ ================
+trim                    none          40 strings      46 cells         46 cells         46 cells
+hold buffers added      none          91              40               40               40 + 9
+nets routed again       none          253             80               4,126            + 1,060
+router markers          0             45              1                0                0
+setup WNS at SS         +13.1 ps      +10.1 ps (a)    +15.0 ps         +13.0 ps         +17.6 ps
+hold WNS at FF          -2.5 ps       +2.3 ps         +3.9 ps          +2.9 ps          +3.7 ps
+clk skew at SS, FF      43.2, 23.9 ps 24.4, 18.6 ps   25.8, 15.8 ps    29.6, 16.0 ps    29.7, 16.0 ps
+stage time, peak memory n/a           53 min, 24.0 GB 51 min, 23.7 GB  31 min, 23.6 GB  29 min, 23.9 GB
+======================= ============= =============== ================ ================ ================
+
+(a) with the constraints read afresh, as sign-off reads them; the ECO session itself reported +5.0 ps with the
+budgets it read before the trim.
+
+Not checked
+-----------
+
+- Whether the first and second rounds in one session give the same result as the two sessions above; the release
+  candidate did them in one (runs/release_1_1_candidate.rst).
+- The ratio of the flavours' delays for cells other than ``BUFx2``: the trim times the block again after each round,
+  so an error there shows as a residual, not as a wrong figure.
+- The stock DRC of the flavour-swapped cells: sign-off's drc runs on the release layout.

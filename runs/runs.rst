@@ -44,4 +44,12 @@ Run Commit   Stage          Cells       WNS (ps)   TNS (ps)     Hold     Overflo
 13  90bc821  clock tree     57,217      0.0        0            +6.0     n/a      n/a   8,248.7     Clock trim and hold on extraction
 13  90bc821  global route   57,416      +8.8       0            +2.0     0        n/a   8,271.4     Clock trim and hold on extraction
 13  90bc821  routed         57,416      +13.1      0            -2.5     0        0     8,271.4     Clock trim and hold on extraction
+14  a993f10  ECO            57,547      +10.1      0            +2.3     0        45    8,281.5     Clock trim by flavour
+15  0a82c79  ECO            57,456      +15.0      0            +3.9     0        1     8,274.3     Clock trim by flavour
+16  1e7e788  ECO            57,456      +13.0      0            +2.9     0        0     8,274.3     Clock trim by flavour
+17  d2041b3  ECO round 2    57,465      +17.6      0            +3.7     0        0     8,275.0     Clock trim by flavour
+18  d2041b3  placed         53,900      +1.1       0            not run  n/a      n/a   7,791.9     Release 1.1 candidate
+18  d2041b3  routed         57,416      +13.1      0            -2.5     0        0     8,271.4     Release 1.1 candidate
+18  d2041b3  ECO            57,465      +17.6      0            +3.9     0        0     8,275.0     Release 1.1 candidate
+18  d2041b3  sign-off       57,465      +18.0      0            +3.9     0        1,077 8,275.0     Release 1.1 candidate
 === ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================

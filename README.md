@@ -81,29 +81,32 @@ Closed:
   empty fakeram cells and on one shape on layer 31/0, outside the kit's layers. The GDS stage now leaves out that
   shape (the notch's placement blockage), and the hand-off GDS carries each fakeram cell's LEF abstract; sign-off's
   drc and lvs passed on release 1.0's layout streamed that way (runs/own_checks.rst);
-- tools for the next release's work: `make db-digest`, which compares stage databases of two runs, and
-  `make clock-drift`, which places the routed clock skew's drift by hop, branch and wire;
+- tools for the next release's work: `make db-digest`, which compares stage databases of two runs,
+  `make clock-drift`, which places the routed clock skew's drift by hop, branch and wire, and `make cell-classes`,
+  which counts the final layout's placed cells by origin (on release 1.0's layout: 51,066 synthesized, 2,903 repair
+  buffers, 2,689 clock tree cells, 2,628 hold buffers, 266 port buffers and tie cells);
 - CI: model tests, bench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early`
   on the placed database and the floorplan check.
 
-Open (release 1.1, runs/clock_trim_and_hold.rst):
-- 2,628 hold buffers remain. Most sit on short register-to-register and scan paths at FF, where the 8 ps hold
-  uncertainty and the flow's 12 ps repair margin set the need rather than skew. On release 1.0, 95% of the endpoints
-  near their hold limit lost at most 2.8 ps from global route to extraction, so a 6 ps margin with the rest repaired
-  on the extraction would do; with it the clock tree stage kept 1,522 fewer cells. That repair runs in the ECO stage,
-  which has not yet finished such a layout.
-- the clock skew at SS after routing (42.7 ps) is nearly twice the tree stage's estimate (23.8 ps). The long clock
-  wires extract at 0.10 to 0.14 fF/um (the estimate has 0.17), partly on M6, by amounts that differ net by net, so
-  that no single wire model removes the drift (5.1 ps sd at best). A trim of the early leaves on the routed block's
-  extraction took release 1.0's skew to 31.3 ps at SS and 23.0 ps at FF with 35 buffers, but on a layout with a
-  lighter leaf balance it had 333 leaves to trim, and that ECO's detailed route stopped twice on pins without access
-  point (DRT-1231) after about 30 minutes each. Its next form should change fewer nets.
-- the flow does not repeat exactly at a fixed thread count: the installed `optimize_mirroring` at the end of the
-  clock tree stage mirrors cells differently from run to run (runs/release.rst). Without it the back end repeated
-  byte for byte through detailed route (clock tree and global route three times, detailed route twice), but that
-  change waits for a signed-off layout with it.
-- 1,303 balance buffers and 8.3 mW of clock power, of which the leaf balance takes 856 buffers; a window of 12 ps at
-  SS and 8 ps at FF around the latest leaf took 239.
+Open (release 1.1; runs/clock_trim_and_hold.rst, runs/clock_trim_by_flavour.rst, runs/release_1_1_candidate.rst):
+- the release candidate of commit d2041b3, a clean-checkout `make signoff` beside the lock, ended
+  **`SIGNOFF FAIL`** (25 passed; failed: routing, drc, electrical), so there is no release 1.1 and main's flow
+  scripts went back to release 1.0's. Its layout met most of the release's targets: 1,168 hold buffers (2,628 in
+  1.0), clk skew 30.0 ps at SS (30.01, just over the 30 ps aim) and 16.0 ps at FF (42.7 and 26.5 in 1.0), setup
+  +18.0 ps, hold +3.9 ps at FF, 56.1 mW with 7.8 mW of clock (56.8 and 8.3 in 1.0), 57,465 placed cells (59,552),
+  and every stage from the clock tree through the ECO's trim repeated byte for byte at 8 threads. The three faults:
+  one net (`_04035_`, 10 loads) over the 320 ps slew limit at SS, already in the routed database before the ECO;
+  812 min-area and one corner-spacing marker on clock nets with the tree's rule, whose wires the ECO put back from
+  copies that evidently lack the router's patches; and 264 markers of V1.M2.EN.2, not yet placed against a cause.
+- its flow: no `optimize_mirroring` in the clock tree stage (the tree, global route and detailed route then repeat
+  exactly), a 6 ps pre-route hold margin (3 ps kept plus the 2.8 ps that 95% of release 1.0's near paths lost to
+  extraction), a leaf balance window of 12 ps at SS and 8 ps at FF, and an ECO that trims the routed tree by moving
+  46 tree cells to a slower threshold flavour (no new cell or wire; skew 43.2 to 25.8 ps at SS on the extraction),
+  then repairs setup and hold on the extraction in up to two rounds and routes the changes with their neighbours.
+  The next candidate needs the ECO to leave the rule nets' wires in place instead of restoring copies, a slew
+  repair on the extraction, and sign-off's routing rules counted in the ECO's verdict.
+- the specification's Size table still quotes a9a13d4's counts, and doc/integration.rst keeps release 1.0's
+  figures, since no release 1.1 layout exists.
 
 Runs and their records are in runs/, and `runs/signoff.csv` holds the figures of the recorded sign-off run.
 
@@ -119,8 +122,8 @@ clean-checkout rebuild of fc905e7 (the same scripts) gave with `SIGNOFF PASS` (2
 
 The flow scripts on main (flow/) are those of 0982578. The Makefile's GDS stage now leaves out the notch's placement
 blockage, so a rebuild's `6_final.gds` lacks that one shape on layer 31/0, and `make handoff` fills the fakeram cells
-of the hand-off GDS with their LEF abstracts. The other commits after 0982578 add tools and documents. Release 1.1
-is open (above).
+of the hand-off GDS with their LEF abstracts. The other commits after 0982578 add tools and documents; the flow of
+the failed release 1.1 candidate is in commits e717de5 and a993f10 to d2041b3. Release 1.1 is open (above).
 
 ## Tools
 
@@ -141,6 +144,7 @@ NumPy and pytest.
 | `make handoff` | GDS, abstract LEF, netlists, SDC of each mode, Liberty of each corner, SPEF and the slice script in build/narooma_vnf/handoff/ |
 | `make handoff-check` | reads every hand-off view as an integrator would, the GDS among them, and fails on any failed read |
 | `make path-report`, `make hold-classes` | the five worst setup (SS) and hold (FF) paths of the final layout, and its hold buffers by class |
+| `make cell-classes` | the final layout's placed cells by origin (synthesis, repair, clock tree, hold, ports), for the specification's Size table |
 | `make clock-drift` | clock arrivals of the tree stage's estimate against the final extraction, by hop, branch and wire |
 | `make db-digest DIGEST_DB=...` | a digest of a stage database (every instance's placement, every net's pins and wiring) for comparing runs |
 | `make own-checks` | scan shift simulation through all 16 chains and the four-state simulation of the latest netlist |
