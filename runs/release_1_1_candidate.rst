@@ -41,8 +41,11 @@ Causes
   worse and checks no slew. Release 1.0's flow met the limit on its own layout.
 - Min area and corner spacing: all 812 min-area markers are on clock nets that carry the tree's non-default rule,
   which the ECO took off for its route and put back with a copy of each net's wire (``odb::dbWire_create`` and
-  ``append``). The markers point to the copy losing the router's min-area patches; the ECO's own check (the router's
-  count, 0) ran before the copies went back, so it could not see them. The development trials compared the restored
+  ``append``). None of those nets was routed again (``0 clock nets`` in both rounds), yet ``make db-digest`` on the
+  routed and the final database gives a different wire for every one of the 396 nets with a rule, against 3,324 of
+  the 57,403 other wired nets (those the rounds routed again). So the copies do not give back the wires the router
+  wrote, which would explain the missing min-area shapes; the shapes themselves were not compared. The ECO's own
+  check (the router's count, 0) ran before the copies went back, so it could not see them. The development trials compared the restored
   nets' wiring (643 of 654 identical by ``make db-digest``) but never ran sign-off on an ECO-routed layout.
 - V1.M2.EN.2: 264 markers in a rule where stock blocks have none. They were not placed against the changed nets or
   the restored wires in this session; the restored copies are the likely cause, not a checked one.

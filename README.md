@@ -97,7 +97,7 @@ Open (release 1.1; runs/clock_trim_and_hold.rst, runs/clock_trim_by_flavour.rst,
   and every stage from the clock tree through the ECO's trim repeated byte for byte at 8 threads. The three faults:
   one net (`_04035_`, 10 loads) over the 320 ps slew limit at SS, already in the routed database before the ECO;
   812 min-area and one corner-spacing marker on clock nets with the tree's rule, whose wires the ECO put back from
-  copies that evidently lack the router's patches; and 264 markers of V1.M2.EN.2, not yet placed against a cause.
+  copies (all 396 rule nets' wires differ from the routed database's, though none was routed again); and 264 markers of V1.M2.EN.2, not yet placed against a cause.
 - its flow: no `optimize_mirroring` in the clock tree stage (the tree, global route and detailed route then repeat
   exactly), a 6 ps pre-route hold margin (3 ps kept plus the 2.8 ps that 95% of release 1.0's near paths lost to
   extraction), a leaf balance window of 12 ps at SS and 8 ps at FF, and an ECO that trims the routed tree by moving
