@@ -84,7 +84,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakera
 cts: place
 	$(STAGE) --name 7_cts --output $(BUILD)/7_cts.odb \
 	  --inputs $(BUILD)/6_place.odb $(BACKEND) $(REPAIR) $(SDC) flow/scripts/cts.tcl flow/scripts/scan.tcl \
-	  flow/scripts/scan_order.tcl \
+	  flow/scripts/scan_order.tcl flow/scripts/balance.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) flow/scripts/cts.tcl
 
 global-route: cts
@@ -97,14 +97,18 @@ route: global-route
 	  --inputs $(BUILD)/8_grt.odb $(BACKEND) flow/scripts/route.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) flow/scripts/route.tcl
 
-# The last violations are repaired on the routed database: hold and setup on
-# its own extraction, and the nets that the router left markers on
+# The last violations are repaired on the routed database, on its own
+# extraction, by threshold flavour alone: clock skew, slew and hold, with no
+# cell, place or wire changed
 eco: route
 	$(STAGE) --name 10_eco --output $(BUILD)/10_eco.odb \
-	  --inputs $(BUILD)/9_route.odb $(BACKEND) $(SDC) flow/scripts/eco.tcl flow/scripts/extract.tcl \
-	  flow/scripts/timing_report.tcl \
+	  --inputs $(BUILD)/9_route.odb $(BACKEND) $(SDC) flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/vt_swap.tcl \
+	  flow/scripts/extract.tcl flow/scripts/timing_report.tcl flow/scripts/balance.tcl flow/scripts/tree_trim.tcl \
+	  flow/scripts/clock_trim.tcl flow/scripts/repair.tcl \
 	  -- sh -c 'env $(FLOW_ENV) DB=$(BUILD)/9_route.odb SPEF=$(BUILD)/10_eco_start.spef $(OPENROAD) flow/scripts/extract.tcl && \
-	  env $(FLOW_ENV) $(OPENROAD) flow/scripts/eco.tcl'
+	  env $(FLOW_ENV) $(OPENROAD) flow/scripts/clock_trim.tcl && \
+	  env $(FLOW_ENV) $(OPENROAD) flow/scripts/eco.tcl && \
+	  env $(FLOW_ENV) $(OPENROAD) flow/scripts/eco_check.tcl'
 
 # The final database under the name sign-off reads, then timing at each corner
 # from its SPEF, one corner a session

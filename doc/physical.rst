@@ -18,7 +18,7 @@ Stage                   Script                             Work
 ``7_cts.odb``           ``cts.tcl``                        clock trees, branch balance, repair at both corners
 ``8_grt.odb``           ``grt.tcl``                        global route, repair with its parasitics
 ``9_route.odb``         ``route.tcl``                      fill, detailed route, antenna check
-``10_eco.odb``          ``eco.tcl``                        hold and setup repair on the extracted block, rerouting
+``10_eco.odb``          ``clock_trim.tcl``, ``eco.tcl``    clock trim by flavour, hold and setup repair, rerouting
 ``6_final.odb``         ``final.tcl``                      DEF, netlist, SPEF, timing at each corner
 ``6_final.gds``         KLayout ``def2stream.py``          GDS of the final DEF with the cells' layouts
 ======================= ================================== ==========================================================
@@ -281,11 +281,15 @@ The tree builder leaves the branches about 70 ps apart at the slow corner. A bra
 of the ungated tree. Each branch whose sinks' mean arrival lies below the latest gets a string of buffers ahead of
 it, chosen from ``BUFx3`` and ``BUFx2`` in SLVT, LVT and RVT (15.4 to 26.3 ps at SS, 9.9 to 14.4 ps at FF) so that
 it fills the gap at SS and FF at once, with the FF residual weighted by 1.7 and no branch more than 2 ps past the
-latest. A second round does the same for every leaf, since most of the spread lay inside the branches. An entry
+latest. A second round does the same for every leaf that lies more than 12 ps at SS or 8 ps at FF below the latest
+leaf, and takes it to the middle of that window, since most of the spread lay inside the branches and the ECO stage
+trims the rest on the extraction (239 leaf strings in place of 856 with no window). An entry
 behind another one (a gate in a gated tree, a leaf behind a repeater of another leaf) counts to the outermost, and a
 register on a trunk net is balanced at its own clock pin. On the trial of runs/clock_tree_balance.rst this took the
 spread of the register clock arrivals from 33.7 to 23.4 ps at SS and from 26.4 to 13.9 ps at FF, for about 1,300
-balance buffers.
+balance buffers; with the leaf window the tree stage leaves 33.3 ps at SS and 17.0 ps at FF. The stage does not run
+``optimize_mirroring``, which flipped a different pair of cells from run to run on the same database
+(runs/release.rst), so that every stage from the tree on repeats exactly at the pinned 8 threads.
 
 The chains are stitched before the tree exists, so on the first routed run 5,794 of their 8,765 links joined flops on
 different leaves of the tree, many behind different clock gates. ``scan_order_by_leaf`` (``flow/scripts/scan_order.tcl``)
@@ -298,9 +302,10 @@ Once the tree is built, ``::clock_tree_built`` is set and the constraints are re
 count from the registers' mean arrival. The flow only then adds a false path from ``scan_en`` and ``test_mode`` to
 the ``pclk`` domain: their input delay then holds the latency of ``clk``, which the ``clk`` to ``pclk`` bound does
 not subtract, and neither input is free in a sign-off mode. Repair runs with the slow and the fast corner loaded:
-``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` with a margin of 12 ps, since extraction took
-up to 12 ps of hold slack from the global route's estimate on the first routed runs. The fakeram inputs take 10 ps
-more, because they moved most. Legalization then keeps
+``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` with a margin of 6 ps: the 3 ps that the
+block keeps at FF plus the 2.8 ps that 95% of the endpoints near their hold limit lost from global route to
+extraction on release 1.0 (runs/clock_trim_and_hold.rst). The ECO stage repairs the rest on the extraction. Release
+1.0 used 12 ps, the loss seen on the first routed runs. The fakeram inputs take 10 ps more, because they moved most. Legalization then keeps
 the tree cells in place, apart from one that a resized bit-slice register has grown over.
 
 The project holds the slew at every pin of the tree to 60 ps at the slow corner (``scripts/clock_slew.tcl``), which
@@ -342,18 +347,38 @@ fakerams have no layout and stay empty cells.
 ECO
 ---
 
-``flow/scripts/eco.tcl`` repairs what the route leaves, on the routed database, before the final views are written.
-The routed block is first extracted in a session of its own (``flow/scripts/extract.tcl``), because extraction drops
-the router's patches from the database in memory. The ECO session reads that SPEF at the slow and the fast corner.
-When hold and setup are met and the router left no marker, it writes the routed database on unchanged, since even
-a small incremental route takes as long as the router's first iterations on the whole block. Otherwise it repairs
-setup where it fails and hold with a margin of 3 ps, and places the new and resized cells with every other
-cell locked. Every signal net on a new, resized or moved cell loses its wires, and so does every net that the router
-left a marker on. An incremental global route and a detailed route of at most 20 iterations then route them again, filler goes
-back into the rows, and the stage extracts once more to report the timing after the change. A pin far from any
-change can stop that route without an access point (DRT-1231), so that pin's net loses its wires and the route starts
-again, and on a second stop at the same pin so do the nets around it. It writes ``10_eco.odb``, which
-``final.tcl`` reads.
+The ECO stage works on the routed database, before the final views are written, in three sessions. The routed
+block is first extracted in a session of its own (``flow/scripts/extract.tcl``), because extraction drops the
+router's patches from the database in memory; the other two read that SPEF at the slow and the fast corner.
+
+``flow/scripts/clock_trim.tcl`` then trims the clock tree. The tree is balanced on placement estimates, but the long
+trunk wires extract at 0.10 to 0.14 fF/um against the estimate's 0.17, differently net by net, so whole branches
+come out up to 25 ps early and the routed skew is about twice the tree stage's (runs/clock_trim_and_hold.rst). The
+trim walks the tree of each clock from its root, with the span of register arrivals below every tree cell. Where a
+subtree still has registers more than 24 ps at SS or 16 ps at FF below the routed block's latest register, its top
+cell moves to the next slower threshold flavour (SLVT to LVT, LVT to RVT) if that takes no register below it more
+than 2 ps past the latest; its children are then tried with the added delay, which is the cell's own delay times the
+flavours' delay ratio. A subtree that also clocks a fakeram is left alone. The flavours share footprint, pins and
+obstructions, so no wire changes, the extraction still holds, and the arrivals that the stage reports after each
+round (three at most) are final. It stops if any pin that the tree drives passes 60 ps of slew at SS. Strings of
+new buffers, the first form of this trim, changed the long trunk nets above them, and their route with the trunks'
+double spacing did not converge.
+
+``flow/scripts/eco.tcl`` then reads the trimmed database with the constraints afresh, so that the port budgets
+follow the trimmed tree as at sign-off. When hold is at least 3 ps at every corner, setup is not below the routed
+block's and the router left no marker, it writes the database on without a route, since even a small incremental
+route takes as long as the router's first iterations on the whole block. Otherwise it repairs setup where the trim
+took it below the routed block's WNS, and hold with a margin of 4 ps (the 3 ps kept plus 1 ps for the new buffers'
+estimated wires, with every changed net estimated again under the extraction), and places the new and resized cells
+with every other cell locked. Every signal net on a new, resized or moved cell loses its wires (a cell that only
+changed flavour keeps them), and so does every net that the router left a marker on. An incremental global route and
+a detailed route of at most 10 iterations then route them again, filler goes back into the rows, and the stage
+extracts once more to report the timing after the change. The rules of the nets that keep their wires come off for
+the route and go back after it, with a copy of each kept wire, so those nets come out exactly as the route stage made
+them. A pin far from any change can stop that route without an access point (DRT-1231), so every such pin's net
+loses its wires and the route starts again, and on a second stop at the same pin so do the nets around it; three
+attempts at most. It writes ``10_eco.odb``, which ``final.tcl`` reads, and fails on any router marker or any setup or
+hold miss.
 
 Results
 ~~~~~~~

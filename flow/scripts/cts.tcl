@@ -5,6 +5,7 @@ source flow/scripts/timing_report.tcl
 source flow/scripts/repair.tcl
 source flow/scripts/scan.tcl
 source flow/scripts/scan_order.tcl
+source flow/scripts/balance.tcl
 source scripts/measure.tcl
 source $::env(OUTLINE)
 
@@ -58,14 +59,6 @@ foreach clock {clk pclk} {
   set y [expr {[$box yMax] / double($dbu) + 2.0}]
   insert_buffer -net $clock -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
     -buffer_name ${clock}_pin_buffer -net_name ${clock}_trunk
-}
-
-# Driver of a net
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
 }
 
 # MACROS ON THE REGISTER TREE
@@ -332,56 +325,6 @@ proc branch_entry {clock_pin} {
   return [$leaf findITerm A]
 }
 
-set balance_cells {
-  BUFx3_ASAP7_75t_SL {15.4 9.9}
-  BUFx2_ASAP7_75t_SL {17.3 10.8}
-  BUFx3_ASAP7_75t_L  {18.3 11.1}
-  BUFx2_ASAP7_75t_L  {20.6 12.1}
-  BUFx2_ASAP7_75t_R  {26.3 14.4}
-}
-set fast_weight 1.7
-set overshoot_ps 2.0
-
-# Every multiset of n balance cells, as lists of cell names
-proc balance_strings {cells n} {
-  if {$n == 0} { return [list {}] }
-  set strings {}
-  set names [dict keys $cells]
-  foreach shorter [balance_strings $cells [expr {$n - 1}]] {
-    set first [expr {[llength $shorter] ? [lsearch $names [lindex $shorter end]] : 0}]
-    foreach name [lrange $names $first end] { lappend strings [concat $shorter [list $name]] }
-  }
-  return $strings
-}
-
-proc best_string {cells gap_slow gap_fast} {
-  global fast_weight overshoot_ps
-  set best {}
-  set best_cost [expr {max($gap_slow, $fast_weight * $gap_fast)}]
-  for {set n 1} {$n <= int($gap_slow / 15.4) + 1} {incr n} {
-    foreach string [balance_strings $cells $n] {
-      set slow [tcl::mathop::+ {*}[lmap name $string {lindex [dict get $cells $name] 0}]]
-      set fast [tcl::mathop::+ {*}[lmap name $string {lindex [dict get $cells $name] 1}]]
-      if {$slow > $gap_slow + $overshoot_ps || $fast > $gap_fast + $overshoot_ps} continue
-      set cost [expr {max(abs($gap_slow - $slow), $fast_weight * abs($gap_fast - $fast))}]
-      if {$cost < $best_cost - 0.5} {
-        set best $string
-        set best_cost $cost
-      }
-    }
-  }
-  return $best
-}
-
-# A sink on a net that also drives tree cells hangs on the trunk, not on a
-# leaf, and is balanced at its own clock pin.
-proc on_trunk {clock_pin} {
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
-  }
-  return 0
-}
-
 # An entry behind another one, such as a gate in a gated tree or a leaf behind
 # a repeater of another leaf, moves with the one above it, so its sinks count
 # to the outermost entry. Balancing both would chase the latest upwards.
@@ -400,9 +343,12 @@ proc outermost_entry {entry entries} {
 
 # Balances the branches, or each leaf of them, against the latest. A leaf
 # entry is the input of the leaf buffer, so that a leaf round also takes out
-# the spread that the builder leaves between the leaves of one gate.
-proc balance_clock {level passes} {
+# the spread that the builder leaves between the leaves of one gate. Entries
+# within the window (at SS and FF) of the latest are left alone, and the
+# others are taken to the middle of it.
+proc balance_clock {level passes {window {0.0 0.0}}} {
   global balance_cells balance_count dbu
+  lassign $window window_slow window_fast
   for {set pass 0} {$pass < $passes} {incr pass} {
     estimate_parasitics -placement
     set inserted 0
@@ -440,7 +386,10 @@ proc balance_clock {level passes} {
       set residual 0.0
       dict for {entry mean} $means {
         lassign $mean slow fast
-        set string [best_string $balance_cells [expr {$latest_slow - $slow}] [expr {$latest_fast - $fast}]]
+        set gap_slow [expr {$latest_slow - $slow}]
+        set gap_fast [expr {$latest_fast - $fast}]
+        if {$gap_slow <= $window_slow && $gap_fast <= $window_fast} continue
+        set string [best_string $balance_cells [expr {$gap_slow - $window_slow / 2}] [expr {$gap_fast - $window_fast / 2}]]
         set inst [$entry getInst]
         lassign [$inst getLocation] x y
         foreach cell $string {
@@ -460,9 +409,12 @@ proc balance_clock {level passes} {
   }
 }
 
+# The ECO stage trims the leaves again on the routed block's extraction, to
+# 24 ps at SS and 16 ps at FF, so the leaf round only needs to bring each leaf
+# within half that of the latest.
 set balance_count 0
 balance_clock branch 4
-balance_clock leaf 3
+balance_clock leaf 3 {12.0 8.0}
 foreach root [dict values $gate_roots] { $root setPlacementStatus LOCKED }
 detailed_placement
 foreach root [dict values $gate_roots] { $root setPlacementStatus PLACED }
@@ -502,7 +454,9 @@ lassign [worst_gate_distance $block $gate_roots] distance gate
 if {$distance > $gate_distance_um} {
   error [format "clock tree: %s stands %.1f um from its root buffer, over %.1f um" $gate $distance $gate_distance_um]
 }
-optimize_mirroring
+
+# The installed optimize_mirroring flips a different pair of cells from run to
+# run on the same database, so the stage leaves the orientations as placed.
 global_connect
 check_placement -verbose
 

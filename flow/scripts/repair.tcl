@@ -1,11 +1,12 @@
 # REPAIR WITH PROPAGATED CLOCKS
-# Setup at the slow corner, then hold at both corners with a margin. The hold
-# margin covers the few picoseconds that the block loses in flat timing at the
-# top and the change from global route to extracted parasitics, up to 12 ps on
-# the first routed runs. The fakeram inputs (50 ps of hold in their Liberty)
+# Setup at the slow corner, then hold at both corners with a margin. The block
+# keeps 3 ps of hold at FF for flat timing at the top, and the margin adds the
+# loss from global route to extraction that 95% of the near paths stay within
+# (2.8 ps, runs/release_1_1.rst). The ECO stage repairs the rest on the routed
+# block's own extraction. The fakeram inputs (50 ps of hold in their Liberty)
 # moved most, so their clock pins take 10 ps more hold uncertainty while the
 # hold repair runs.
-set hold_margin 12
+set hold_margin 6
 set macro_hold_extra 10
 
 proc repair_clocked {{setup_margin 0}} {
