@@ -18,7 +18,7 @@ Stage                   Script                             Work
 ``7_cts.odb``           ``cts.tcl``                        clock trees, branch balance, repair at both corners
 ``8_grt.odb``           ``grt.tcl``                        global route, repair with its parasitics
 ``9_route.odb``         ``route.tcl``                      fill, detailed route, antenna check
-``10_eco.odb``          ``clock_trim.tcl``, ``eco.tcl``    clock trim by flavour, hold and setup repair, rerouting
+``10_eco.odb``          ``clock_trim.tcl``, ``eco.tcl``    clock trim, slew and hold repair, all by flavour
 ``6_final.odb``         ``final.tcl``                      DEF, netlist, SPEF, timing at each corner
 ``6_final.gds``         KLayout ``def2stream.py``          GDS of the final DEF with the cells' layouts
 ======================= ================================== ==========================================================
@@ -347,9 +347,9 @@ fakerams have no layout and stay empty cells.
 ECO
 ---
 
-The ECO stage works on the routed database, before the final views are written, in three sessions. The routed
+The ECO stage works on the routed database, before the final views are written, in four sessions. The routed
 block is first extracted in a session of its own (``flow/scripts/extract.tcl``), because extraction drops the
-router's patches from the database in memory; the other two read that SPEF at the slow and the fast corner.
+router's patches from the database in memory; the other three read that SPEF at the slow and the fast corner.
 
 ``flow/scripts/clock_trim.tcl`` then trims the clock tree. The tree is balanced on placement estimates, but the long
 trunk wires extract at 0.10 to 0.14 fF/um against the estimate's 0.17, differently net by net, so whole branches
@@ -365,20 +365,28 @@ new buffers, the first form of this trim, changed the long trunk nets above them
 double spacing did not converge.
 
 ``flow/scripts/eco.tcl`` then reads the trimmed database with the constraints afresh, so that the port budgets
-follow the trimmed tree as at sign-off. When hold is at least 3 ps at every corner, setup is not below the routed
-block's and the router left no marker, it writes the database on without a route, since even a small incremental
-route takes as long as the router's first iterations on the whole block. Otherwise it repairs setup where the trim
-took it below the routed block's WNS, and hold with a margin of 4 ps (the 3 ps kept plus 1 ps for the new buffers'
-estimated wires, with every changed net estimated again under the extraction), and places the new and resized cells
-with every other cell locked. Every signal net on a new, resized or moved cell loses its wires (a cell that only
-changed flavour keeps them), and so does every net that the router left a marker on. An incremental global route and
-a detailed route of at most 10 iterations then route them again, filler goes back into the rows, and the stage
-extracts once more to report the timing after the change. The rules of the nets that keep their wires come off for
-the route and go back after it, with a copy of each kept wire, so those nets come out exactly as the route stage made
-them. A pin far from any change can stop that route without an access point (DRT-1231), so every such pin's net
-loses its wires and the route starts again, and on a second stop at the same pin so do the nets around it; three
-attempts at most. It writes ``10_eco.odb``, which ``final.tcl`` reads, and fails on any router marker or any setup or
-hold miss.
+follow the trimmed tree as at sign-off, and repairs what is left by threshold flavour alone
+(``flow/scripts/vt_swap.tcl``), so that no cell is added, moved or removed and no wire changes. First every signal
+driver whose output or loads see more than 300 ps of slew at SS (the kit's limit is 320 ps) goes one flavour faster
+at a time, while that lowers the slew. Then every endpoint under 3.5 ps of hold at either corner (the 3 ps that the
+block keeps at FF for flat timing at the top, and 0.5 ps for the difference between this extraction and sign-off's)
+gets the cells of its worst path one flavour slower at a time: the path's own cells from the capturing end, then
+the launching register, and last the capturing register, whose flavour sets its own hold time. A swap stays only
+where the endpoint gains, setup at SS stays at the routed block's WNS or above, the cell's pins stay under the
+slew aim and no capacitance limit breaks; passes repeat until one changes nothing. The stage fails if any cell
+changed footprint or place. Clock tree cells are left to the trim, and ports are not touched.
+
+``flow/scripts/eco_check.tcl`` times the result once more in a session of its own, from the database as written and
+the routed block's extraction (still valid, since no wire changed), and fails the stage on hold under 3 ps at any
+corner, setup at SS under the routed block's WNS, or any pin over the kit's slew or capacitance limits; the
+database then keeps its interim name. On success it becomes ``10_eco.odb``, which ``final.tcl`` reads.
+
+The clock nets' wires, their non-default rules and the router's patch shapes thus leave the ECO as the route stage
+made them. The earlier ECO of the release 1.1 candidate (commit d2041b3) inserted hold buffers and routed them,
+taking the rules off the clock nets for its route and putting back copies of their wires: the copies lost the
+router's patch shapes on all 396 nets with a rule, and sign-off found 812 min-area and 264 V1.M2.EN.2 markers on
+them (runs/release_1_1_candidate.rst). A flavour swap can't add delay where the path's cells are all at the slowest
+flavour already and setup forbids slowing the registers; such an endpoint is reported and fails the stage.
 
 Results
 ~~~~~~~

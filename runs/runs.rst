@@ -52,4 +52,8 @@ Run Commit   Stage          Cells       WNS (ps)   TNS (ps)     Hold     Overflo
 18  d2041b3  routed         57,416      +13.1      0            -2.5     0        0     8,271.4     Release 1.1 candidate
 18  d2041b3  ECO            57,465      +17.6      0            +3.9     0        0     8,275.0     Release 1.1 candidate
 18  d2041b3  sign-off       57,465      +18.0      0            +3.9     0        1,077 8,275.0     Release 1.1 candidate
+19  trial 1  ECO            crashed     n/a        n/a          n/a      n/a      n/a   n/a         ECO by threshold flavour
+19  trial 2  ECO            57,416      +15.2      0            +1.3     0        0     8,271.4     ECO by threshold flavour
+19  928a8b4  ECO            57,416      +15.2      0            +3.5     0        0     8,271.4     ECO by threshold flavour
+19  928a8b4  sign-off       57,416      +16.6      0            +3.5     0        0     8,271.4     ECO by threshold flavour
 === ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================
