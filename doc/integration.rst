@@ -5,8 +5,9 @@ Integration notes
 northeast corner is a notch of 74.952 x 60.210 um that belongs to the ISP statistics block. The ports and registers
 are in the interface document, and the floorplan derivation is in the physical design notes.
 
-Every figure below comes from the release layout, built from a clean checkout of commit 0982578 by ``make signoff``
-(SIGNOFF PASS), whose views ``make handoff`` and ``make handoff-check`` built and read in the same checkout. Figures
+Every figure below comes from the layout of release 1.1, built from a clean checkout of commit 928a8b4 by
+``make signoff`` (SIGNOFF PASS), whose views ``make handoff`` and ``make handoff-check`` built and read in the same
+checkout (runs/release_1_1.rst). Figures
 that pass through a fakeram rest on its typical-only Liberty view and are estimates (see the last section).
 
 Views
@@ -18,7 +19,8 @@ SPEF and GDS. The SDC files source nothing and name no file, so the views need n
 =============================== ===========================================================================================
 File                            Content and how it is made
 =============================== ===========================================================================================
-``narooma_vnf.gds``             the final layout, streamed by KLayout from the final DEF; the fakerams are empty cells
+``narooma_vnf.gds``             the final layout, streamed by KLayout from the final DEF, each fakeram cell filled with
+                                its LEF abstract (pins and obstructions), since the kit has no layout of them
 ``narooma_vnf.lef``             abstract, ``write_abstract_lef -bloat_occupied_layers``, with every obstruction cut back to
                                 the L so that the notch is free on every layer
 ``narooma_vnf.v``               final netlist without taps, filler and decap cells (``write_verilog``)
@@ -49,16 +51,18 @@ that layout it found:
 - the abstract, read by OpenROAD and placed in a top of its own: 214.056 x 133.920 um, class ``BLOCK``, obstructions
   on M1 to M9 and the six implant layers, each exactly the L (24,153.5 um2) with the notch free, and 177 signal pins on
   nets of the top;
-- ``narooma_vnf.v`` linked with the kit's LEF and Liberty and the fakeram views: 59,556 instances of 155 cells (four
+- ``narooma_vnf.v`` linked with the kit's LEF and Liberty and the fakeram views: 57,420 instances of 158 cells (four
   fakerams), none unresolved;
-- ``narooma_vnf_lvs.v``: 135,223 instances, as in the final DEF (3,522 taps, 30,979 fillers, 41,166 decaps);
+- ``narooma_vnf_lvs.v``: 134,159 instances, as in the final DEF (3,522 taps, 31,053 fillers, 42,164 decaps);
 - the SPEF on that netlist: every driver with a load annotated (the 104 unused fakeram read bits drive nets without
   a load);
-- each SDC on that netlist and SPEF at SS, read without a warning: setup +12.6 ps and hold +9.1 ps in ``func``, as
+- each SDC on that netlist and SPEF at SS, read without a warning: setup +16.6 ps and hold +7.8 ps in ``func``, as
   sign-off reported;
-- each model in OpenSTA, in the same top (see Timing models).
-
-The GDS was not read by the check.
+- each model in OpenSTA, in the same top (see Timing models);
+- the GDS, read with KLayout's Python module (``scripts/read_gds.py``): one top cell, ``narooma_vnf``, whose box
+  equals the abstract's 214.056 x 133.920 um; both fakeram masters present and not empty (760 and 395 shapes, four
+  instances); all 177 signal pins labelled on their pins (M4 and M5 label layers); 48 layer and datatype pairs, none
+  outside the kit's layer list.
 
 Outline and keep-outs
 ---------------------
@@ -100,8 +104,8 @@ supply pins      ``VDD`` and ``VSS``, straps 1.6 um wide at a 10.8 um pitch of e
 bump feed        assumed: the SoC's bumps on a 50 um array per rail, ``VSS`` at the die origin and ``VDD``
                  offset by (25, 25) um, each a 16 um pad on the M9 straps under it; 10 ``VDD`` bumps
                  (46 feed points) and 13 ``VSS`` bumps (33 points), none over the notch
-static IR drop   1.61% (11.3 mV) of the 2% budget per rail, so the block uses 81% of it
-power            56.8 mW in the workload run, 28.0 mW of it in the fakerams (estimate)
+static IR drop   1.62% (11.4 mV) of the 2% budget per rail, so the block uses 81% of it
+power            56.1 mW in the workload run, 28.0 mW of it in the fakerams and 7.8 mW in the clock (estimate)
 ================ ======================================================================================
 
 - The bump feed is an integration assumption. The IR-drop analysis of the block uses exactly these feed points, so a
@@ -130,16 +134,20 @@ in the functional mode.
 =========== ====== ========= ========= ========= ========= ========== ==============================
 Clock       Corner Registers Mean (ps) Min (ps)  Max (ps)  Skew (ps)  Early to late, derated (ps)
 =========== ====== ========= ========= ========= ========= ========== ==============================
-``clk``     SS     8,583     397.1     370.6     413.3     42.7       345.2 to 443.7
-``clk``     FF     8,583     233.8     220.6     247.1     26.5       206.1 to 264.0
-``pclk``    SS     195       160.6     156.7     162.7     6.0        145.9 to 175.3
-``pclk``    FF     195       95.2      93.9      98.7      4.7        87.0 to 105.4
+``clk``     SS     8,583     399.0     386.7     412.5     25.8       358.4 to 443.5
+``clk``     FF     8,583     232.1     226.7     242.5     15.9       211.0 to 259.2
+``pclk``    SS     195       160.0     156.8     163.0     6.2        145.9 to 174.6
+``pclk``    FF     195       94.7      93.1      98.8      5.7        86.2 to 105.5
 =========== ====== ========= ========= ========= ========= ========== ==============================
 
-The four fakeram clock pins are clocked early on purpose, to meet their 50 ps of input hold without buffers: 264.4
-to 312.0 ps at SS and 157.2 to 187.7 ps at FF, 85 to 133 ps and 46 to 77 ps before the registers' mean. The
+The four fakeram clock pins are clocked early on purpose, to meet their 50 ps of input hold without buffers: 263.6
+to 309.7 ps at SS and 156.1 to 185.6 ps at FF, 89 to 135 ps and 47 to 76 ps before the registers' mean. The
 models carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``
 (nominal, without the derate), so that the SoC's tree can be balanced against them.
+
+The block's own hold slack is +7.8, +6.5 and +3.5 ps at SS, TT and FF (sign-off), with 1,119 hold buffers
+(``make hold-classes``). The flow keeps at least 3 ps at FF inside the block as margin for flat timing at the SoC;
+flat timing with the SoC was not run.
 
 Port budgets
 ------------
@@ -180,33 +188,33 @@ is shown without the derates (plain, as the models are written) and with sign-of
 =================== ============ ======== ======== ====== ======== ======== ======
 Port                Arc          SS model SS plain SS OCV FF model FF plain FF OCV
 =================== ============ ======== ======== ====== ======== ======== ======
-``s_axis_tdata[0]`` setup        -233.3   -233.3   -207.6 -155.4   -155.4   -141.1
-``s_axis_tdata[0]`` hold         277.4    277.4    302.8  179.2    179.2    193.9
-``s_axis_tuser``    setup        36.1     36.1     74.7   9.4      9.4      32.1
-``s_axis_tuser``    hold         291.8    291.8    316.8  182.6    182.6    197.2
-``m_axis_tready``   setup        -56.0    -56.0    -22.5  -66.4    -66.4    -47.6
-``m_axis_tready``   hold         274.1    274.1    299.1  176.3    176.3    191.1
-``apb_paddr[0]``    setup        222.7    222.7    246.5  85.9     85.9     98.3
-``apb_penable``     hold         -24.2    -24.2    -7.4   10.1     10.1     19.3
-``scan_in[0]``      setup        -231.3   -231.3   -205.6 -152.1   -152.1   -137.2
-``rst_n``           setup        -305.1   -305.1   -284.0 -189.8   -189.8   -177.2
-``s_axis_tready``   clock to out 605.9    606.1    636.4  347.7    347.9    365.3
-``m_axis_tdata[0]`` clock to out 499.1    499.3    524.3  289.0    289.2    303.7
-``m_axis_tvalid``   clock to out 738.6    738.8    775.7  429.0    429.2    450.7
-``m_axis_tvalid``   earliest     725.8    577.1    548.2  427.5    330.4    313.8
-``apb_prdata[0]``   clock to out 297.8    298.1    313.0  165.2    165.4    173.7
-``apb_pready``      earliest     445.9    330.3    313.8  237.4    182.9    173.7
-``scan_out[15]``    clock to out 282.4    282.6    296.8  156.8    157.1    164.9
+``s_axis_tdata[0]`` setup        -228.4   -228.4   -203.1 -148.9   -148.9   -135.0
+``s_axis_tdata[0]`` hold         272.8    272.8    298.0  172.9    172.9    187.2
+``s_axis_tuser``    setup        42.0     42.0     80.5   16.0     16.0     38.6
+``s_axis_tuser``    hold         300.0    300.0    324.0  185.9    185.9    199.8
+``m_axis_tready``   setup        -56.2    -56.2    -22.4  -58.1    -58.1    -39.2
+``m_axis_tready``   hold         300.9    300.9    324.8  186.3    186.3    200.3
+``apb_paddr[0]``    setup        214.0    214.0    237.5  81.5     81.5     93.6
+``apb_penable``     hold         -6.0     -6.0     9.8    18.7     18.7     27.4
+``scan_in[0]``      setup        -221.7   -221.7   -195.3 -150.4   -150.4   -135.5
+``rst_n``           setup        -304.2   -304.2   -283.1 -187.1   -187.1   -174.6
+``s_axis_tready``   clock to out 600.0    600.2    630.2  339.8    340.0    357.0
+``m_axis_tdata[0]`` clock to out 505.1    505.3    530.6  286.7    287.0    301.3
+``m_axis_tvalid``   clock to out 751.8    752.0    789.6  432.0    432.2    453.8
+``m_axis_tvalid``   earliest     737.7    551.5    523.9  431.9    313.4    297.7
+``apb_prdata[0]``   clock to out 306.2    306.4    321.8  169.0    169.3    177.7
+``apb_pready``      earliest     433.9    317.6    301.8  231.2    176.3    167.5
+``scan_out[15]``    clock to out 283.6    283.9    298.1  157.3    157.5    165.4
 =================== ============ ======== ======== ====== ======== ======== ======
 
 All figures in ps. The whole table (24 input arcs and 22 output arcs at each corner) is written by the check, which
 fails when a model is more than 2 ps off the layout without derates.
 
-- The models reproduce the layout to 0.3 ps, but they carry no on-chip variation. With sign-off's 5%, the layout's
+- The models reproduce the layout to 0.4 ps, but they carry no on-chip variation. With sign-off's 5%, the layout's
   figures are up to 39 ps worse at SS and 23 ps at FF, for setup and hold alike. The SoC must apply its own variation
   to the block's arcs or keep the neighbours inside the port budgets, which already include it.
 - The clock-to-output arcs have one table for early and late, taken from the late path. The earliest change of an
-  output can be much sooner (with the derate ``m_axis_tvalid`` 190 ps sooner at SS, ``apb_pready`` 134 ps), so hold
+  output can be much sooner (with the derate ``m_axis_tvalid`` 228 ps sooner at SS, ``apb_pready`` 132 ps), so hold
   at a neighbour must not be judged from the model. The block's own sign-off holds every output to the minimum
   budget of 0.
 - The models are of the functional mode. ``scan_en`` and ``test_mode`` are constants there and have no arcs, and the
@@ -312,7 +320,7 @@ Estimates
 The fakeram Liberty views are typical-only, and the constraints derate the macros by 10% each way to cover that.
 Every figure whose path passes through a fakeram is therefore an estimate:
 
-- setup and hold of the paths into and out of the four macros, and so the block's setup slack of +12.6 ps at SS when
+- setup and hold of the paths into and out of the four macros, and so the block's setup slack of +16.6 ps at SS when
   it is set by such a path;
 - the fakeram share of the power (28.0 mW) and the static IR drop, which rest on the specification's macro power of
   3 mW for each 256x64 and 5 mW for each 256x128;

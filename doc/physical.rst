@@ -383,31 +383,34 @@ database then keeps its interim name. On success it becomes ``10_eco.odb``, whic
 
 The clock nets' wires, their non-default rules and the router's patch shapes thus leave the ECO as the route stage
 made them. The earlier ECO of the release 1.1 candidate (commit d2041b3) inserted hold buffers and routed them,
-taking the rules off the clock nets for its route and putting back copies of their wires: the copies lost the
-router's patch shapes on all 396 nets with a rule, and sign-off found 812 min-area and 264 V1.M2.EN.2 markers on
-them (runs/release_1_1_candidate.rst). A flavour swap can't add delay where the path's cells are all at the slowest
+taking the rules off the clock nets for its route and putting back copies of their wires: of the 997 patch shapes
+that the router had left on 280 of the 396 nets with a rule, the copies kept 5, and sign-off found 812 min-area and
+264 V1.M2.EN.2 markers on those nets (runs/eco_by_flavour.rst). A flavour swap can't add delay where the path's cells are all at the slowest
 flavour already and setup forbids slowing the registers; such an endpoint is reported and fails the stage.
 
 Results
 ~~~~~~~
 
-The recorded sign-off run is the layout of commit d13cf97 (``runs/g1_gap.rst``), which passed sign-off. Figures
-through a fakeram rest on its typical-only view and are estimates.
+The recorded sign-off run is the layout of release 1.1, commit 928a8b4 (``runs/release_1_1.rst``), which passed
+sign-off. Figures through a fakeram rest on its typical-only view and are estimates.
 
 ============================ ================================ ==================================================
 Figure                       Value                            Source
 ============================ ================================ ==================================================
-cells                        60,224 placed, 3,522 taps        ``9_route.rpt``
-utilization over the L       55.90% (56.35% with taps)        ``make final-utilization``
-SLVT share                   10.7%                            same
-setup at SS                  +16.6 ps func, +366.9 ps shift   sign-off, slack
-hold at SS / TT / FF         +10.3 / +10.2 / +3.4 ps          sign-off, slack
-clk latency and skew at SS   393 ps mean, 43 ps               sign-off, clocks
-clock slew at SS / TT        90.4 / 57.8 ps, 4 pins over 60   ``make final-clock-slew``
-signal wire                  295 mm, 574,396 vias, none on M1 sign-off, routing
+cells                        57,416 placed, 3,522 taps        ``make final-utilization``
+utilization over the L       55.07% (55.53% with taps)        same
+SLVT share                   12.0%                            same
+hold buffers                 1,119                            ``make hold-classes``
+setup at SS                  +16.6 ps func, +396.3 ps shift   sign-off, slack
+hold at SS / TT / FF         +7.8 / +6.5 / +3.5 ps            sign-off, slack
+clk latency and skew at SS   399.0 ps mean, 25.8 ps           ``make handoff-check`` (``clock_latency.tcl``)
+clk skew at FF               15.9 ps                          same
+clock slew at SS / TT        48.6 / 43.4 ps, 0 pins over 60   ``make final-clock-slew``
+signal wire                  306 mm, 562,316 vias, none on M1 sign-off, routing
 router markers               0                                sign-off, routing
-static IR drop               1.61% (11.3 mV)                  sign-off, ir
-power                        55.3 mW (fakerams 28.0 mW)       sign-off, power
+static IR drop               1.62% (11.4 mV)                  sign-off, ir
+power                        56.1 mW (fakerams 28.0 mW,       sign-off, power
+                             clock 7.8 mW)
 ============================ ================================ ==================================================
 
 Hand-off

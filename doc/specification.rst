@@ -250,20 +250,21 @@ bits and registers only the remainder bits that the numerator can set. The funct
 Size
 ----
 
-The plan put the block at about 50,000 placed cells, which is the synthesized logic alone. The layout of commit
-a9a13d4 has 59,542 placed cells, taps, fill and macros aside:
+The plan put the block at about 50,000 placed cells, which is the synthesized logic alone. The layout of release 1.1
+(commit 928a8b4, ``make cell-classes`` on its final database) has 57,416 placed cells, taps, fill and macros aside:
 
 ============================================== ========
 Cells                                          Count
 ============================================== ========
-synthesized (54,058 before placement)          51,067
-timing and design repair buffers               2,899
-clock tree: trunk, leaves, balance and splits  2,691
-hold buffers                                   2,619
+synthesized (54,058 before placement)          51,066
+timing and design repair buffers               2,893
+clock tree: trunk, leaves, balance and splits  2,072
+hold buffers                                   1,119
 port buffers and tie cells                     266
-total                                          59,542
+total                                          57,416
 ============================================== ========
 
 Placement and repair replace about 3,000 of the synthesized buffers with their own. The clock tree, the hold buffers
-and the port buffers were not in the first estimate, and they add some 10% to the synthesized count. The planned size
-is therefore about 60,000 placed cells, from a synthesized netlist of about 54,000.
+and the port buffers were not in the first estimate, and they add some 6% to the synthesized count (release 1.0,
+commit 0982578, had 59,552 placed cells, 2,689 of them in the clock tree and 2,628 hold buffers). The planned size
+stays about 60,000 placed cells, from a synthesized netlist of about 54,000.

@@ -11,9 +11,10 @@ Causes in the candidate
 -----------------------
 
 - V1.M2.EN.2 and min area. We wrote the DEF of the candidate's routed block (``9_route.odb``, before the ECO) and of
-  its ECO result, and matched sign-off's 264 V1.M2.EN.2 markers (324 with the overlaps of its drc windows) against
-  the V1 vias of both. Every marker sits on a ``VIA12`` of a clock net with the tree's non-default rule, where the
-  routed block's wire carries the router's patch, for example on ``clknet_balance_6716711``::
+  its ECO result, and matched the centres of sign-off's 264 V1.M2.EN.2 markers (324 with the overlaps of its drc
+  windows) against the ``VIA12`` placements of the routed block: every one sits on a ``VIA12``, 298 of them on a
+  clock net with the tree's non-default rule (a ``TAPER`` path), where the routed block's wire carries the router's
+  patch, for example on ``clknet_balance_6716711``::
 
       NEW M1 TAPER ( 76797 60165 ) VIA12
       NEW M2 TAPER ( 76797 60165 ) VIA23
@@ -22,9 +23,11 @@ Causes in the candidate
   In the ECO result the same net is written as ``+ ROUTED M1 TAPER ( 76797 60165 ) VIA12 VIA23`` and two more paths,
   with no ``RECT``: the copy that the ECO took of each rule net's wire (``odb::dbWire_create`` and ``append``) and
   put back after its route lost the patches, which extend the M2 pad around the via. Without them the via's M2
-  enclosure is 5 nm short on one side (V1.M2.EN.2) and the pad is under the minimum area, which also explains the
-  812 min-area markers on the same nets. Sign-off's drc samples 62 of 308 windows, so the routed block's patches are
-  shown to cover the marker points only where sign-off looked.
+  enclosure is 5 nm short on one side (V1.M2.EN.2) and the pad is likely under the minimum area, which would also
+  explain the 812 min-area markers on the same nets. Over the whole block, 280 of the 396 rule nets carry 997 patch
+  shapes in the routed block's DEF, and the same nets carry 5 in the ECO result's. The other 26 marker points sit on
+  vias of nets without a rule, signal and leaf clock nets (``_24484_`` among them, whose patch is still in the ECO result's DEF); we did not
+  find their cause. Sign-off's drc samples 62 of 308 windows, so only the markers in those windows were matched.
 - Slew. The routed block already had ``_04035_`` (driven by the QN of ``g_lane[1].u_lane.product[142]``) at 335.0 ps
   at SS against the kit's 320 ps, and ``product[181]``'s net at 313.0 ps; the route stage repairs on the global
   route's estimate. The candidate's ECO had no slew repair.
@@ -83,6 +86,16 @@ The report of run 3 (``10_eco.rpt``), in part::
 Of the 26 hold swaps, 20 slowed the launching register (mostly pipeline and scan-chain neighbours whose path is the
 register alone or one inverter already at RVT), 4 a gate of the path, and 2 the capturing register. The timing of the
 swaps in the session (incremental) and in the check's own session agree to the reported 0.1 ps.
+
+The stage's two checks were each seen to fail: the verdict of ``eco_check.tcl`` in run 2 above, and the footprint
+check (``vt_changed_footprints``), which a scratch script ran on the trimmed routed block after bad edits (the script
+was not kept)::
+
+    unchanged: 0 cells changed
+    after a flavour swap of hold7903 to BUFx2_ASAP7_75t_SL:
+    after hold7903 to BUFx3_ASAP7_75t_R: hold7903
+    after moving hold7903 by one site: hold7903
+    after removing hold7904: hold7904
 
 Wires and repeatability
 -----------------------

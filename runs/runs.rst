@@ -56,4 +56,10 @@ Run Commit   Stage          Cells       WNS (ps)   TNS (ps)     Hold     Overflo
 19  trial 2  ECO            57,416      +15.2      0            +1.3     0        0     8,271.4     ECO by threshold flavour
 19  928a8b4  ECO            57,416      +15.2      0            +3.5     0        0     8,271.4     ECO by threshold flavour
 19  928a8b4  sign-off       57,416      +16.6      0            +3.5     0        0     8,271.4     ECO by threshold flavour
+20  928a8b4  placed         53,900      +1.1       0            not run  n/a      n/a   7,791.9     Release 1.1
+20  928a8b4  clock tree     57,217      0.0        0            +6.0     n/a      n/a   8,248.7     Release 1.1
+20  928a8b4  global route   57,416      +8.8       0            +2.0     0        n/a   8,271.4     Release 1.1
+20  928a8b4  routed         57,416      +13.1      0            -2.5     0        0     8,271.4     Release 1.1
+20  928a8b4  ECO            57,416      +15.2      0            +3.5     0        0     8,271.4     Release 1.1
+20  928a8b4  sign-off       57,416      +16.6      0            +3.5     0        0     8,271.4     Release 1.1
 === ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================

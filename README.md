@@ -7,22 +7,23 @@ macro, `narooma_vnf`, on an L-shaped outline with four single-port SRAM macros, 
 
 ![Routed block](doc/layout.png)
 
-The routed block of the release (commit 0982578, the recorded sign-off run): the IN stack on the west, the two filter
-lanes (dark and light blue) between it and the G1 and G2 stacks, DET facing east into the foot, where the fusion unit
-(green) and the chroma rescaler with its output FIFO (orange) sit. Red marks the stacks' read registers in their
+The routed block of release 1.1 (commit 928a8b4, the recorded sign-off run of its release): the IN stack on the
+west, the two filter lanes (dark and light blue) between it and the G1 and G2 stacks, DET facing east into the foot,
+where the fusion unit (green) and the chroma rescaler with its output FIFO (orange) sit. Red marks the stacks' read registers in their
 bit-slice columns, purple the APB register file and grey the rest, clock and hold buffers among it. The hatched
 corner is the ISP statistics block's notch.
 
 ## Targets and results
 
-`make signoff` from a clean checkout of the release commit 0982578, made where sign-off's lock check applies and left
-untouched while it ran, built the layout from synthesis to GDS and ran the whole
-`signoff run signoff/narooma_vnf.toml --record` in both modes at SS, TT and FF. It ended **`SIGNOFF PASS`**: 28 checks
-passed, the lock check among them, and none failed (frozen, antenna, rebuilt, levels, faults and record had nothing to
-judge). `signoff run signoff/narooma_vnf.toml --release` in the same checkout then also ended **`SIGNOFF PASS`**, with
-29 checks passed. Every own check on the same layout passed. The block is **signed off and released** at commit
-0982578. The figures come from that run (`runs/signoff.csv`, `runs/release.rst`) unless the last column says
-otherwise.
+`make signoff` from a clean checkout of the release commit 928a8b4 (release 1.1), made where sign-off's lock check
+applies (the locked limits and testbench) and left untouched while it ran, built the layout from synthesis to GDS and
+ran the whole `signoff run signoff/narooma_vnf.toml --record` in both modes at SS, TT and FF. It ended
+**`SIGNOFF PASS`**: 28 checks passed, the lock check among them, and none failed (frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge). `signoff run signoff/narooma_vnf.toml --release` in the same
+checkout then also ended **`SIGNOFF PASS`**, with 29 checks passed. Every own check on the same layout passed.
+The block is **signed off and released** at commit 928a8b4 (release 1.1). The figures come from that run
+(`runs/signoff.csv`, `runs/release_1_1.rst`) unless the last column says otherwise; release 1.0's are in
+`runs/release.rst`.
 
 | Target (specification) | Goal | Measured | Where from |
 |---|---|---|---|
@@ -32,18 +33,18 @@ otherwise.
 | Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | sign-off, coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off, mutants |
 | Equivalence | RTL, synthesized and routed netlists equal | 8,862 registers proved against the RTL, 8,778 against the synthesized netlist | sign-off, rtl and equiv |
-| Setup at SS 0.63 V 100 C, 0.941 ns, 28 ps, 5% OCV | >= 0 | +12.6 ps (func), +356.9 ps (shift) | sign-off, slack |
-| Hold at SS, TT and FF, 8 ps | >= 0 | +9.1, +7.6, +3.0 ps (func and shift) | sign-off, slack |
-| Static IR drop, 3 mW and 5 mW per macro | 2% per rail | 1.61% (11.3 mV), fed at 46 VDD and 33 VSS bump points | sign-off, ir |
-| Power, workload run | none | 56.8 mW (fakerams 28.0 mW, clock 8.3 mW) | sign-off, power |
-| DRC, LVS | clean | drc 0 violations (40,031 markers in rules that stock blocks break, not judged); lvs passed | sign-off |
-| Routing | no marker, signals on M1 to M7 | 0 markers, 312 mm of signal wire on M2 to M7 | sign-off, routing |
+| Setup at SS 0.63 V 100 C, 0.941 ns, 28 ps, 5% OCV | >= 0 | +16.6 ps (func), +396.3 ps (shift) | sign-off, slack |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +7.8, +6.5, +3.5 ps (func and shift) | sign-off, slack |
+| Static IR drop, 3 mW and 5 mW per macro | 2% per rail | 1.62% (11.4 mV), fed at 46 VDD and 33 VSS bump points | sign-off, ir |
+| Power, workload run | none | 56.1 mW (fakerams 28.0 mW, clock 7.8 mW) | sign-off, power |
+| DRC, LVS | clean | drc 0 violations (39,884 markers in rules that stock blocks break, not judged); lvs passed | sign-off |
+| Routing | no marker, signals on M1 to M7 | 0 markers, 306 mm of signal wire on M2 to M7 | sign-off, routing |
 | Die area | at most 28,667 um2 (the fixed L's bounding box) | 28,666 um2 | sign-off, goals |
-| Clock slew | 60 ps at every tree pin at SS (own), at register pins at TT (sign-off) | 48.4 ps at SS, 35.2 ps at TT over 14,496 tree pins; sign-off's 24.2 ps | `make final-checks` |
-| Clock skew, registers of `clk` | none (as low as the tree allows) | 42.7 ps at SS, 26.5 ps at FF (a9a13d4: 41.8 and 22.7 ps) | `6_final_func_*.rpt` |
-| Size | about 60,000 placed cells (specification, Size) | 54,058 synthesized (51,040 without buffers and ties), 59,552 placed, 2,628 of them hold buffers | sign-off, size; `6_final.rpt`; `make hold-classes` |
-| Starting utilization | 53% over the L | 52.93% at the floorplan, 55.78% routed | `make final-checks` |
-| SLVT share | at most 35% of cells | 12.2% | `make final-checks` |
+| Clock slew | 60 ps at every tree pin at SS (own), at register pins at TT (sign-off) | 48.6 ps at SS, 43.4 ps at TT over 13,262 tree pins; sign-off's 22.0 ps | `make final-checks` |
+| Clock skew, registers of `clk` | none (as low as the tree allows) | 25.8 ps at SS, 15.9 ps at FF (release 1.0: 42.7 and 26.5 ps) | `make handoff-check` (`scripts/clock_latency.tcl`) |
+| Size | about 60,000 placed cells (specification, Size) | 54,058 synthesized (51,040 without buffers and ties), 57,416 placed, 1,119 of them hold buffers | sign-off, size; `6_final.rpt`; `make hold-classes` |
+| Starting utilization | 53% over the L | 52.93% at the floorplan, 55.07% routed | `make final-checks` |
+| SLVT share | at most 35% of cells | 12.0% | `make final-checks` |
 | Bit slices | every scripted register within 1 um, through routing | 1,684 registers, worst 0.000 um | `make final-checks` |
 | Scan | 16 chains, pclk on its own, flushed | 16 chains, chain 15 on pclk; shift simulation of the routed netlist passes (693 cycles) | `make scan-sim` |
 | Four-state reset | no control output unknown after reset | passes on the routed netlist | `make xsim` |
@@ -67,16 +68,24 @@ Closed:
 - constraints for the `func` and `shift` modes, and the flow from synthesis to GDS on the L floorplan: power grid,
   scan swap and stitch, bit slices, clock trees with gates beside their roots, a two-corner balance of branches and
   leaves and early macros, scan order by clock arrival, global and detailed route on M2 to M7, an ECO stage on the
-  routed database, and the hand-off views with their read check, which reads the GDS too (flow/, scripts/);
+  routed database that trims the clock tree and repairs slew and hold by threshold flavour alone (no cell, place or
+  wire changed), and the hand-off views with their read check, which reads the GDS too (flow/, scripts/);
 - sign-off configuration with the locked limits, the clock-domain crossing entries and the IR-drop feed points at
   the assumed bump sites (signoff/); signoff/pending is empty;
 - own checks, each shown failing on a bad input: floorplan and scan targets, the fakeram model test, the scan shift
   simulation, the four-state netlist simulation, the bit-slice report and the clock slew (runs/own_checks.rst);
-- the ECO stage's repair path: on the routed layout of d13cf97 with a 6 ps hold target it added three hold buffers,
-  retried twice past a pin without access point and passed with no marker; on a014574 it fails, as it must, on G1's
-  marker that no route can mend (runs/eco_repair.rst);
+- the ECO stage by threshold flavour: on release 1.1's routed block it moved 46 tree cells, 2 slew drivers and 25
+  hold cells (26 swaps) to another flavour, kept every net's wiring (the same `make db-digest` of the nets before
+  and after) and repeated byte for byte; its verdict and its footprint check were each seen to fail (runs/eco_by_flavour.rst). The
+  earlier ECO that inserted and routed buffers (runs/eco_repair.rst) lost the router's patch shapes on the clock
+  nets it put back, which failed the release 1.1 candidate (runs/release_1_1_candidate.rst);
 - release 1.0 at commit 0982578: its clean-checkout sign-off and release runs, and the hand-off views built and read
   from its layout (runs/release.rst);
+- release 1.1 at commit 928a8b4, on the same RTL, outline, floorplan, pins and limits: its clean-checkout sign-off and
+  release runs, the hand-off views built and read, and every target of the release met (runs/release_1_1.rst):
+  1,119 hold buffers (2,628 in 1.0), clk skew 25.8 ps at SS and 15.9 ps at FF (42.7 and 26.5), setup +16.6 ps
+  (+12.6), hold +3.5 ps at FF (+3.0), 56.07 mW with 7.80 mW of clock (56.8 and 8.3), 57,416 placed cells (59,552),
+  and every stage database from the clock tree on the same byte for byte in two runs at 8 threads;
 - the hand-off GDS read as an integrator would (`scripts/read_gds.py`): on release 1.0's GDS it failed on the two
   empty fakeram cells and on one shape on layer 31/0, outside the kit's layers. The GDS stage now leaves out that
   shape (the notch's placement blockage), and the hand-off GDS carries each fakeram cell's LEF abstract; sign-off's
@@ -88,42 +97,27 @@ Closed:
 - CI: model tests, bench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early`
   on the placed database and the floorplan check.
 
-Open (release 1.1; runs/clock_trim_and_hold.rst, runs/clock_trim_by_flavour.rst, runs/release_1_1_candidate.rst):
-- the release candidate of commit d2041b3, a clean-checkout `make signoff` beside the lock, ended
-  **`SIGNOFF FAIL`** (25 passed; failed: routing, drc, electrical), so there is no release 1.1 and main's flow
-  scripts went back to release 1.0's. Its layout met most of the release's targets: 1,168 hold buffers (2,628 in
-  1.0), clk skew 30.0 ps at SS (30.01, just over the 30 ps aim) and 16.0 ps at FF (42.7 and 26.5 in 1.0), setup
-  +18.0 ps, hold +3.9 ps at FF, 56.1 mW with 7.8 mW of clock (56.8 and 8.3 in 1.0), 57,465 placed cells (59,552),
-  and every stage from the clock tree through the ECO's trim repeated byte for byte at 8 threads. The three faults:
-  one net (`_04035_`, 10 loads) over the 320 ps slew limit at SS, already in the routed database before the ECO;
-  812 min-area and one corner-spacing marker on clock nets with the tree's rule, whose wires the ECO put back from
-  copies (all 396 rule nets' wires differ from the routed database's, though none was routed again); and 264 markers of V1.M2.EN.2, not yet placed against a cause.
-- its flow: no `optimize_mirroring` in the clock tree stage (the tree, global route and detailed route then repeat
-  exactly), a 6 ps pre-route hold margin (3 ps kept plus the 2.8 ps that 95% of release 1.0's near paths lost to
-  extraction), a leaf balance window of 12 ps at SS and 8 ps at FF, and an ECO that trims the routed tree by moving
-  46 tree cells to a slower threshold flavour (no new cell or wire; skew 43.2 to 25.8 ps at SS on the extraction),
-  then repairs setup and hold on the extraction in up to two rounds and routes the changes with their neighbours.
-  The next candidate needs the ECO to leave the rule nets' wires in place instead of restoring copies, a slew
-  repair on the extraction, and sign-off's routing rules counted in the ECO's verdict.
-- the specification's Size table still quotes a9a13d4's counts, and doc/integration.rst keeps release 1.0's
-  figures, since no release 1.1 layout exists.
+Open: nothing. signoff/pending is empty. Weaknesses known and left: sign-off's drc reads 62 of the die's 308
+windows; flat timing with the SoC was not run (the block keeps 3.5 ps of hold at FF); the worst setup paths still
+capture 48 to 65 ps before launch at SS, and the mean insertion delay (399.0 ps at SS) did not come down
+(runs/release_1_1.rst).
 
 Runs and their records are in runs/, and `runs/signoff.csv` holds the figures of the recorded sign-off run.
 
 ## Release
 
-Release 1.0 is commit 0982578. From a clean checkout of it, beside the locked limits, `make signoff` gave
-`SIGNOFF PASS` (28 passed), `signoff run signoff/narooma_vnf.toml --release` gave `SIGNOFF PASS` (29 passed, the
-figures within the recorded `runs/signoff.csv`), and `make handoff` and `make handoff-check` built and read every
-hand-off view (runs/release.rst). Nothing is open in signoff/pending. Because the installed `optimize_mirroring`
-does not repeat, a rebuild of 0982578 gives one of two layouts, both signed off: the recorded one (setup +12.6 ps at
-SS, hold +3.0 ps at FF) and one with setup +11.1 ps and hold +9.6, +8.2 and +3.5 ps at SS, TT and FF, which a
-clean-checkout rebuild of fc905e7 (the same scripts) gave with `SIGNOFF PASS` (28 passed).
+Release 1.1 is commit 928a8b4. From a clean checkout of it, beside the lock (the locked limits and testbench),
+`make signoff` gave `SIGNOFF PASS` (28 passed), `signoff run signoff/narooma_vnf.toml --release` gave
+`SIGNOFF PASS` (29 passed, the figures within the recorded `runs/signoff.csv`), and `make handoff` and
+`make handoff-check` built and read every hand-off view (runs/release_1_1.rst). Nothing is open in signoff/pending.
+Two runs of its back end from one placed database at 8 threads gave the same databases. The commits after 928a8b4 change only documents and
+records.
 
-The flow scripts on main (flow/) are those of 0982578. The Makefile's GDS stage now leaves out the notch's placement
-blockage, so a rebuild's `6_final.gds` lacks that one shape on layer 31/0, and `make handoff` fills the fakeram cells
-of the hand-off GDS with their LEF abstracts. The other commits after 0982578 add tools and documents; the flow of
-the failed release 1.1 candidate is in commits e717de5 and a993f10 to d2041b3. Release 1.1 is open (above).
+Release 1.0 is commit 0982578 and stays buildable from it: `make signoff` there gave `SIGNOFF PASS` (28 passed) and
+its release run 29 (runs/release.rst). Because its installed `optimize_mirroring` does not repeat, a rebuild of
+0982578 gives one of two layouts, both signed off: the recorded one (setup +12.6 ps at SS, hold +3.0 ps at FF) and
+one with setup +11.1 ps and hold +9.6, +8.2 and +3.5 ps at SS, TT and FF, which a clean-checkout rebuild of fc905e7
+(the same scripts) gave with `SIGNOFF PASS` (28 passed).
 
 ## Tools
 
@@ -154,4 +148,4 @@ NumPy and pytest.
 | `make layout-image` | redraws doc/layout.png from a database (`CHECK_DB=...`) |
 
 `build/` holds every generated file and is not committed. A clean checkout builds everything with `make signoff` in
-about two and a half hours on 8 threads, most of it in detailed routing (85 minutes for the release layout).
+about two and a half hours on 8 threads (2 h 35 min for release 1.1), most of it in detailed routing (82 minutes).
