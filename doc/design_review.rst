@@ -72,7 +72,7 @@ D2      medium    A new flop put behind the nearest chain member could   Each ne
                   are ordered leaf by leaf so that no link captures      scan links stay on one leaf.
                   later than it launches, and such a link could miss
                   hold in shift by up to the 15.9 ps of skew at FF.
-D3      medium    The ECO's bench was still release 1.1's: the ``ID``   ``eco/tb.patch`` changes the ``ID``, the ``CONTROL``   Sign-off's bench on the patched RTL: 12 of 12 runs
+D3      medium    The ECO's bench was still release 1.1's: the ``ID``    ``eco/tb.patch`` changes the ``ID``, the ``CONTROL``   Sign-off's bench on the patched RTL: 12 of 12 runs
                   check, the ``CONTROL`` read-back of 0x7 and a missing  mask and read-back, and adds the ``day_mode`` run.     pass.
                   ``day_mode`` run failed all twelve runs.
 D4      note      Every net the patch touches is routed again, the new   The ECO is extracted and timed again in a session of   The ECO's verdict and ``make handoff-check``
@@ -80,8 +80,10 @@ D4      note      Every net the patch touches is routed again, the new   The ECO
                   arrivals move after the tree's trim.                   layout.                                                1.1's 25.8 ps at SS and 15.9 ps at FF.
 D5      note      A ``rst_n`` reset that lands after the copy and        The reset case of the ``day_mode`` run resets the      Bench run ``day_mode``; run ``reset_handshake``
                   before ``pending`` falls lets the request copy again   pixel domain with no commit in flight. The reset       for resets inside a handshake.
-                  after the reset, so the next stripe can be in day      inside a handshake keeps its own run, which accepts
-                  mode.                                                  either outcome as the interface allows.
+                  after the reset if its acknowledge had not yet been    inside a handshake keeps its own run, which accepts
+                  seen. Otherwise the commit is lost with the banks and  either outcome as the interface allows.
+                  ``config_lost`` is set. The next stripe can therefore
+                  be in day mode or not.
 D6      note      The cone script stopped only on zero new or changed    ``eco/registers.txt`` lists every added register and   The ECO's cone stage (8 added, 17 changed).
                   registers, so a name that differs between the two      each changed pattern; a register new by name and not
                   syntheses would go unnoticed until equivalence.        listed, or an entry that matches nothing, stops it.

@@ -264,7 +264,7 @@ Reset           Domain       Minimum length
 =============== ============ ======================================
 
 - The minimum length of ``rst_n`` covers the synchronizers in both directions, so ``config_lost`` is set for every
-  pixel-domain reset while ``pclk`` runs.
+  ``clk``-domain reset after a commit while ``pclk`` runs.
 - ``apb_pready`` is low during the APB-domain reset and rises two ``pclk`` cycles after the synchronized reset ends.
   ``s_axis_tready`` and ``m_axis_tvalid`` are low during the pixel-domain reset.
 

@@ -44,6 +44,8 @@ engine never drops ``m_axis_tvalid`` or changes ``m_axis_tdata``, ``m_axis_tuser
 for ``m_axis_tready``. ``s_axis_tready`` does not depend on ``s_axis_tvalid`` in the same cycle, and no path leads from
 ``m_axis_tready`` to ``s_axis_tready`` within one cycle.
 
+``pclk`` may stop while no APB access, commit or status clear is in flight. The streams run on without it.
+
 Input stream
 ------------
 
@@ -51,14 +53,16 @@ A frame is sent as vertical stripes. Each stripe arrives as a frame of its own, 
 
 - The first beat of a stripe carries ``s_axis_tuser`` = 1. The last beat of every row carries ``s_axis_tlast`` = 1.
 - The stripe width W is the length of its first row, 9 to 256 columns. Every later row must have W beats.
-- The stripe height H is not sent. A stripe ends when the next start of frame is accepted.
-- Neighbouring stripes overlap by four columns on each side, and the front end pads the frame borders by four replicated
-  rows and columns. The engine therefore emits only the interior of a stripe.
+- The stripe height H is not sent and has no upper limit. A stripe ends when the next start of frame is accepted.
+- Neighbouring stripes share eight columns. The four border columns on each side of a stripe, which it does not emit,
+  are interior columns of its neighbour. The front end pads the frame borders by four replicated rows and columns, and
+  the engine emits only the interior of a stripe.
 - Column parity counts from the first column of the stripe. Chroma is Cb on even columns and Cr on odd columns.
 
-``s_axis_tready`` is high in one cycle of every slot (every three cycles with ``LANES`` = 2) unless the engine is in reset
-or holds no output credit. The engine accepts one beat in each slot in which a beat is offered. It never inserts an idle
-slot at a row end, at a stripe change or at a commit.
+``s_axis_tready`` is high in the same cycle of every slot (every three cycles with ``LANES`` = 2) unless the engine is
+in reset or holds no output credit. Without a credit it stays low only when the next beat of the row would produce an
+output, and a start of frame offered there waits too. Beats that need no credit still flow. The engine accepts one beat
+in each slot in which a beat is offered. It never inserts an idle slot at a row end, at a stripe change or at a commit.
 
 Output stream
 -------------
@@ -74,9 +78,11 @@ An output beat is produced when the input beat four rows below and four columns 
 then takes a fixed number of cycles. With ``m_axis_tready`` held high and full-rate input, the latency from an input beat
 to the output beat of the same row and column is at most 4 W 6/``LANES`` + 120 cycles.
 
-The output FIFO holds 32 beats (64 with ``LANES`` = 3). The engine keeps one credit for each free FIFO entry and accepts a beat that will produce
-an output only while it holds a credit. Beats that produce no output (rows 0 to 7 and columns 0 to 7 of a stripe) need no
-credit. When ``m_axis_tready`` is low for long, the input therefore stalls, and no beat is ever lost.
+The output FIFO holds 32 beats (64 with ``LANES`` = 3). The engine keeps one credit for each free FIFO entry and
+accepts a beat that will produce an output only while it holds a credit. A beat can be accepted against a freed credit
+at the third ``clk`` edge after the output transfer that frees it, or later. Beats that produce no output (rows 0 to 7
+and columns 0 to 7 of a stripe) need no credit. When ``m_axis_tready`` is low for long, the input therefore stalls,
+and no beat is ever lost.
 
 Framing errors
 --------------
@@ -143,15 +149,19 @@ A read of an address above 0x01C returns 0 with ``apb_pslverr`` = 1.
 Status
 ~~~~~~
 
-- ``width_error``, ``row_error`` and ``sof_error`` are kept in the pixel domain and read through synchronizers, so they
-  appear a few ``pclk`` cycles after the event. Writing 1 to any of them starts a clear of those flags, shown by
-  ``clear_pending``. While it is pending the flags read their old values. An error that occurs while the clear is in
-  flight may be cleared with it.
+- ``width_error``, ``row_error`` and ``sof_error`` are kept in the pixel domain and read through synchronizers. A read
+  whose setup phase starts at the third ``pclk`` edge after the beat that shows the error, or later, returns the flag
+  unless a clear is pending. Writing 1 to any of them starts a clear of those flags, shown by ``clear_pending``. While
+  it is pending the flags read the values they had at the clearing write, so an error or a ``clk``-domain reset after
+  the write shows only once the clear has completed. An error whose beat is accepted within two ``clk`` cycles after
+  the clearing write may be cleared with it, and a later one is kept. ``clear_pending`` falls within 7 ``pclk`` cycles
+  of the write, or of the release of ``rst_n`` when a ``clk``-domain reset holds the clear, as for a commit.
 - ``config_lost`` is set when the pixel domain has been reset after it had taken a commit. Software then commits again.
-  Writing 1 clears it, unless the same write is refused with ``apb_pslverr``. A reset of the pixel domain that
-  lands in the same cycle as the clearing write wins.
+  Writing 1 clears it, unless the same write is refused with ``apb_pslverr``. ``rst_n`` sets ``config_lost`` at the
+  third or fourth ``pclk`` edge after it falls, and a clearing write that completes at that edge leaves it set.
 - A write of 0 to ``COMMIT`` is ignored and is not an error.
-- ``busy`` is high while an accepted beat still owes its output beat.
+- ``busy`` is high while an accepted beat still owes its output beat. It passes the same synchronizer as the error
+  flags, with the same delay.
 
 Commits
 -------
@@ -211,14 +221,20 @@ Reset           Clears                                                          
 - During ``pclk``-domain reset ``apb_pready`` is low, so no APB access completes. It falls within two ``pclk`` cycles
   of ``presetn`` falling, and rises two ``pclk`` cycles after the synchronized reset ends, once the shadow reset is
   over, so that a write in the first access after reset is kept.
-- A ``clk``-domain reset alone returns both banks to the defaults. A commit that was in flight completes once the reset
-  ends, since the request is still raised, and ``config_lost`` is set either way.
+- A ``clk``-domain reset alone returns both banks to the defaults. A commit in flight when ``rst_n`` falls is copied
+  again after the release if its acknowledge had not yet been seen, and is otherwise lost with the banks. ``pending``
+  falls within the commit bound either way, and a lost commit sets ``config_lost``.
 - A ``pclk``-domain reset alone leaves the pixel domain's banks and traffic untouched. The commit request falls first
   and the shadow returns to its defaults two ``pclk`` cycles later. A commit that the pixel domain had not yet copied is
   then dropped; one that it had copied swaps in at the next start of frame. The copy is never of a default or mixed
-  shadow. ``pending`` reads 0 after the reset, but a new commit waits until the old acknowledge has fallen.
-- The minimum lengths cover the synchronizers in both directions, so that ``config_lost`` is seen for every ``clk``
-  reset while ``pclk`` runs.
+  shadow. ``pending`` reads 0 after the reset, but a new commit waits until the old acknowledge has fallen. With the
+  minimum ``presetn`` the request falls one ``pclk`` edge after the synchronized reset and its acknowledge is back low
+  two edges later, while ``apb_pready`` stays low until two edges after the synchronized release. The wait is
+  therefore over before any access completes, and the commit bound holds. A status clear in flight when ``presetn`` is
+  asserted may or may not take effect.
+- The minimum lengths cover the synchronizers in both directions, so that ``config_lost`` is seen for every
+  ``clk``-domain reset after a commit while ``pclk`` runs.
+- When ``rst_n`` and ``presetn`` overlap, ``config_lost`` may read 0 or 1, so software commits again after ``presetn``.
 
 Test
 ----
