@@ -76,7 +76,22 @@ diff -ruN a/tb/narooma_vnf_tb.sv b/tb/narooma_vnf_tb.sv
      for (int i = 0; i < 4; i++) apb_check(RANGE0_ADDRESS + 12'(4 * i), config_word(index, i + 1));
    endtask
  
-@@ -1230,7 +1251,7 @@
+@@ -1131,9 +1152,12 @@
+     order_all();
+     stream_stripes();
+     drain();
+-    if (figures) begin
++    if (figures && measured_beats < 2) begin
++      fail($sformatf("%0d input beats measured at full rate, the rate needs two", measured_beats));
++    end else if (figures) begin
++      // N beats span N - 1 slots from the first to the last
+       seconds = real'(measured_last - measured_first) * clk_period_ps * 1.0e-12;
+-      $display("FIGURE mpixel_per_s %0.3f", real'(measured_beats) / seconds / 1.0e6);
++      $display("FIGURE mpixel_per_s %0.3f", real'(measured_beats - 1) / seconds / 1.0e6);
+       $display("FIGURE latency_over_rows_cycles %0d", latency_worst);
+       $display("FIGURE stream_start_ns %0.3f", cycle_time(measured_first));
+       $display("FIGURE stream_end_ns %0.3f", cycle_time(measured_last));
+@@ -1230,7 +1254,7 @@
  
      // unused bits read 0 and ignore writes
      apb_write(CONTROL_ADDRESS, 32'hFFFF_FFF7);
@@ -85,7 +100,7 @@ diff -ruN a/tb/narooma_vnf_tb.sv b/tb/narooma_vnf_tb.sv
      apb_write(COMMIT_ADDRESS, 32'hFFFF_FFFE);
      apb_check(COMMIT_ADDRESS, 32'h0);
      apb_write(STATUS_ADDRESS, 32'hFFFF_FCF0);
-@@ -1643,6 +1664,164 @@
+@@ -1643,6 +1667,164 @@
      finish_run();
    endtask
  
@@ -250,7 +265,7 @@ diff -ruN a/tb/narooma_vnf_tb.sv b/tb/narooma_vnf_tb.sv
    // MAIN
    initial begin
      failed = 0;
-@@ -1718,10 +1897,12 @@
+@@ -1718,10 +1900,12 @@
      commits_timed = 0;
      commit_cycles_worst = 0;
      pending_cycles_after_write = 0;
@@ -263,7 +278,7 @@ diff -ruN a/tb/narooma_vnf_tb.sv b/tb/narooma_vnf_tb.sv
      end
      watchdog_ns = 1.0e6;
  
-@@ -1750,6 +1931,7 @@
+@@ -1750,6 +1934,7 @@
        "reset_handshake": run_reset_handshake();
        "content": run_full_rate("content", 0);
        "test_mode": run_test_mode();
