@@ -4,7 +4,7 @@ Narooma-VNF specification
 Narooma-VNF fuses the luma of a visible YCbCr stream with a co-sited near-infrared (NIR) stream in a 4K camera SoC.
 Both luma channels are split into base and detail by a three-iteration rolling guidance filter. The two detail layers
 are blended by their local variances, and the chroma is rescaled by the change in luma. The block is one flat ASAP7 hard
-macro, ``narooma_vnf``, with about 60,000 placed cells and four SRAM macros, closed at 0.941 ns (1.0625 GHz).
+macro, ``narooma_vnf``, with about 50,000 placed cells and four SRAM macros, closed at 0.941 ns (1.0625 GHz).
 
 The ports, registers and the outcome of every race at them are in the interface document (Narooma-VNF interface). The
 NumPy model in ``model/`` follows this document bit for bit, and the RTL follows the model.
@@ -101,8 +101,10 @@ evaluations (three passes of two channels).
 ============ ======= ===================================================================
 
 ``LANES`` = 2 is the shipped value (the trial-synthesis record in ``runs/`` gives both cell counts). With a 3-cycle slot
-the engine sustains 1062.5 / 3 = 354.2 Mpixel/s against the 354 Mpixel/s that 3840x2160 at 30 fps needs with stripe
-overlap and blanking. The margin is 0.07%, so the sequencer must accept a beat in every slot in which one is offered.
+the engine sustains 1062.5 / 3 = 354.17 Mpixel/s (354.23 Mpixel/s at the 0.941 ns period of the constraints) against
+the 354 Mpixel/s that 3840x2160 at 30 fps needs with stripe overlap and blanking. The margin is 0.05%, so the
+sequencer must accept a beat in every slot in which one is offered. The workload run measures the rate as the beats
+after the first, divided by the time from the first accepted beat to the last.
 
 Event pipeline
 ~~~~~~~~~~~~~~
@@ -268,22 +270,22 @@ copy (doc/physical.rst, ECO of release 1.2).
 Size
 ----
 
-The plan put the block at about 50,000 placed cells, which is the synthesized logic alone. The layout of release 1.1
-(commit 928a8b4, ``make cell-classes`` on its final database) has 57,416 placed cells, taps, fill and macros aside:
+The block is planned at about 50,000 placed cells. Release 1.2 has 57,499 placed cells (``make cell-classes`` on its
+final database, taps, fill and macros aside), 15% above that figure, from a synthesized netlist of 53,895 cells, 8%
+above. The difference is an open miss (signoff/pending, ``placed_cells``).
 
 ============================================== ========
 Cells                                          Count
 ============================================== ========
-synthesized (54,058 before placement)          51,066
+synthesized (53,895 before placement)          50,994
 timing and design repair buffers               2,893
 clock tree: trunk, leaves, balance and splits  2,072
 hold buffers                                   1,119
 port buffers and tie cells                     266
-total                                          57,416
+cells of the release 1.2 ECO                   155
+total                                          57,499
 ============================================== ========
 
-Placement and repair replace about 3,000 of the synthesized buffers with their own. The clock tree, the hold buffers
-and the port buffers were not in the first estimate, and they add some 6% to the synthesized count (release 1.0,
-commit 0982578, had 59,552 placed cells, 2,689 of them in the clock tree and 2,628 hold buffers). The planned size
-stays about 60,000 placed cells, from a synthesized netlist of about 54,000. Release 1.2's ECO (commit 5bc347e) adds 8 registers and 155
-cells and removes 80, for 57,499 placed cells, 155 of them in the ECO's cones.
+The two-lane datapath already synthesizes 8% above the estimate (trial synthesis record in ``runs/``). Placement and
+repair replace about 3,000 of the synthesized buffers with their own, and the clock tree, the hold buffers and the port
+buffers add the rest.
