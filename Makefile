@@ -214,7 +214,7 @@ SIGNOFF_CONFIG     := signoff/narooma_vnf.toml
 ECO_SIGNOFF_CONFIG := signoff/narooma_vnf_eco.toml
 
 .PHONY: test model-test sram-model-test signoff-ci early-signoff layout-image final-checks final-floorplan \
-  final-slices final-clock-slew final-utilization
+  final-slices final-clock-slew final-utilization final-vt-mix
 
 # The CI entry point: model tests, bench, coverage and mutants, the flow through
 # global placement, the early sign-off on the placed database and the floorplan check.
@@ -240,14 +240,14 @@ early-signoff: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DB) -j 8 --out build/signoff/early
 
 # The project's own checks on the final layout: floorplan and scan targets,
-# bit slices, clock slew in both modes at every corner, and the cell figures
-# (utilization, SLVT share), then the scan shift and four-state simulations of
-# the final netlist. Every one runs even when another fails.
+# bit slices, clock slew in both modes at every corner, the cell figures and
+# the SLVT share, then the scan shift and four-state simulations of the final
+# netlist. Every one runs even when another fails.
 FINAL_ENV  := $(FLOW_ENV) BUILD=$(FINAL_BUILD)
 FINAL_DB   := $(FINAL_BUILD)/6_final.odb
 OWN_CHECKS ?= final-checks scan-sim xsim
 
-final-checks: final-floorplan final-slices final-clock-slew final-utilization
+final-checks: final-floorplan final-slices final-clock-slew final-utilization final-vt-mix
 
 final-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) BUILD=$(FINAL_BUILD)
@@ -265,6 +265,9 @@ final-clock-slew:
 
 final-utilization:
 	DB=$(FINAL_DB) $(FINAL_ENV) $(OPENROAD) scripts/utilization.tcl
+
+final-vt-mix:
+	DB=$(FINAL_DB) $(OPENROAD) scripts/check_vt_mix.tcl
 
 # Builds everything from synthesis to GDS (only what changed, so a clean
 # checkout builds it all): release 1.1's layout, then release 1.2's ECO on it.

@@ -64,6 +64,9 @@ ECO stage verdict        routed database of a014574 (G1's marker that no        
                                                                                 one reason for each other input, exit 1
 ``db_digest.py``         a database that is missing, not a database, or a       exit 1 without a report; a truncated
                          truncated ``.odb``                                     ``.odb`` crashes OpenROAD's reader (139)
+``check_vt_mix.tcl``     placed database of the release 1.2 flow (6_place)      ``VT MIX FAIL: SLVT share 47.47 % over 35
+                         with 20,000 LVT and RVT cells swapped to their SLVT    %``, exit 1. The same database unchanged:
+                         twins                                                  ``VT MIX PASS: SLVT share 10.37 %``
 ======================== ====================================================== ==========================================
 
 On the placed database of commit b8c69e1 ``make scan-sim`` passed all 16 chains in 150 s and ``make xsim`` passed in
