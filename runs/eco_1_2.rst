@@ -165,9 +165,10 @@ Sign-off of the ECO's layout ran with ``signoff/narooma_vnf_eco.toml`` (``--reco
     SIGNOFF PASS narooma_vnf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Its figures: setup slack 16.6 ps and hold slack 3.5 ps, power 56.085 mW on the workload at TT, 306,160 um of signal
-wire, 8,280.1 um2 of cells, 53,895 synthesized cells, 354.29 Mpixel/s and 85 cycles of latency. The ``frozen``
-figures are ``cells_added`` 163, ``cells_removed`` 80, ``cells_resized`` 3 (the three flavour swaps of start
-cells), ``cells_moved`` 0 and ``nets_rerouted`` 698. ``make`` exited 2 on the four-state simulation above.
+wire, 8,280.1 um2 of cells, 53,895 synthesized cells, 354.29 Mpixel/s (354.23 by the corrected measure of
+runs/release_1_2_again.rst) and 85 cycles of latency. The ``frozen`` figures are ``cells_added`` 163,
+``cells_removed`` 80, ``cells_resized`` 3 (the three flavour swaps of start cells), ``cells_moved`` 0 and
+``nets_rerouted`` 698. ``make`` exited 2 on the four-state simulation above.
 
 Reports and hand-off
 --------------------

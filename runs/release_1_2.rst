@@ -20,9 +20,10 @@ Verdicts
     SIGNOFF PASS narooma_vnf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The first line is the recorded run of ``make signoff``, the second the release run, which also held every figure to
-the recorded ``runs/signoff.csv`` (record, 20 of 20) and raised no bar beyond those of the recorded run. The goals passed in both: 354.29
-Mpixel/s, 85 cycles of latency beyond four stripe rows and a die area of 28,666 um2. signoff/pending was empty, and the
-lock check passed (the limits).
+the recorded ``runs/signoff.csv`` (record, 20 of 20) and raised no bar beyond those of the recorded run. The goals
+passed in both: 354.29 Mpixel/s by the bench of that commit (354.23 Mpixel/s by the corrected measure,
+runs/release_1_2_again.rst), 85 cycles of latency beyond four stripe rows and a die area of 28,666 um2.
+signoff/pending was empty, and the lock check passed (the limits).
 
 Every own check of ``make signoff`` passed on the ECO's layout: the floorplan and scan targets, the bit slices (1,684
 registers, worst 0.000 um), the clock slew in both modes at every corner (worst 48.6 ps at SS at
@@ -104,7 +105,7 @@ hold WNS at SS, TT                                       +7.8, +6.5 ps          
 clk skew, registers, ``clock_latency.tcl`` (30 / 20 ps)  25.8 ps SS, 15.9 ps FF 27.3 ps SS, 15.9 ps FF
 hold buffers, ``make hold-classes`` (at most 1,300)      1,119                  1,119
 power, workload at TT (not above 56.8 mW)                56.07 mW, clock 7.80   56.09 mW, clock 7.80
-throughput, latency (unchanged)                          354.29 Mpixel/s, 85    354.29 Mpixel/s, 85
+throughput (corrected measure), latency (unchanged)      354.23 Mpixel/s, 85    354.23 Mpixel/s, 85
 bit slices (unchanged)                                   1,684, 0.000 um        1,684, 0.000 um
 placed cells                                             57,416                 57,499
 synthesized cells                                        54,058                 53,895

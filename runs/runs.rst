@@ -70,4 +70,5 @@ Run Commit   Stage          Cells       WNS (ps)   TNS (ps)     Hold     Overflo
 22  5bc347e  ECO of 1.1     57,416      +15.2      0            +3.5     0        0     8,271.4     Release 1.2
 22  5bc347e  ECO of 1.2     57,499      +16.6      0            +3.5     0        0     8,280.1     Release 1.2
 22  5bc347e  sign-off       57,499      +16.6      0            +3.5     0        0     8,280.1     Release 1.2
+23  a426319  sign-off       57,499      +16.6      0            +3.5     0        0     8,280.1     Release 1.2 signed off again
 === ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================

@@ -19,7 +19,7 @@ narooma_vnf,timed_endpoints,36218
 narooma_vnf,wire_length_um,305656
 narooma_vnf_eco,bench_cycles,19004
 narooma_vnf_eco,bench_latency_over_rows_cycles,85
-narooma_vnf_eco,bench_mpixel_per_s,354.292
+narooma_vnf_eco,bench_mpixel_per_s,354.233
 narooma_vnf_eco,bench_stream_end_ns,17335.2
 narooma_vnf_eco,bench_stream_start_ns,394.338
 narooma_vnf_eco,cell_area_um2,8280.14

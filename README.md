@@ -18,20 +18,23 @@ corner is the ISP statistics block's notch. `doc/layout.png` is release 1.1's la
 
 ## Targets and results
 
-`make signoff` from a clean checkout of the release commit 5bc347e (release 1.2), made where sign-off's lock check
-applies (the locked limits) and left untouched while it ran, built release 1.1's layout from synthesis to its final
-database, the ECO of release 1.2 on it and its GDS, ran the own checks on the ECO's layout and the whole `signoff run
-signoff/narooma_vnf_eco.toml --record` in both modes at SS, TT and FF. It ended **`SIGNOFF PASS`**: 29 checks
-passed, the lock and `frozen` among them, and none failed. `signoff run signoff/narooma_vnf_eco.toml --release` in
-the same checkout then also ended **`SIGNOFF PASS`**, with 30 checks passed. Every own check on the same layout
-passed. The block is **signed off and released** at commit 5bc347e (release 1.2). The figures come from that run
-(`runs/signoff.csv`, `runs/release_1_2.rst`) unless the last column says otherwise; release 1.1's are in
+Release 1.2's layout (commit 5bc347e) was built again from synthesis in a fresh clone and signed off at commit
+a426319, which adds the SLVT share check, the corrected throughput measure of the workload run and the size miss in
+signoff/pending, and changes no RTL, constraint, flow or layout input. The clone was made beside the lock (the locked
+limits), so sign-off's lock check applied. `make signoff` there built release 1.1's layout, the ECO of release 1.2
+on it and its GDS, ran the own checks on the ECO's layout and the whole `signoff run signoff/narooma_vnf_eco.toml
+--record` in both modes at SS, TT and FF. It ended **`SIGNOFF PASS`**: 29 checks passed, the lock and `frozen` among
+them, and none failed. `signoff run signoff/narooma_vnf_eco.toml --release` in the same checkout then ended
+**`SIGNOFF PASS`**, with 30 checks passed. Every own check on the same layout passed. The block is **signed off**
+with the release 1.2 layout, and it misses one target of the requirements, its size (Open, below). The figures come
+from that run (`runs/signoff.csv`, runs/release_1_2_again.rst), and equal those of the release run of 5bc347e
+(runs/release_1_2.rst) except the throughput, unless the last column says otherwise. Release 1.1's are in
 `runs/release_1_1.rst` and release 1.0's in `runs/release.rst`.
 
 | Target (specification) | Goal | Measured | Where from |
 |---|---|---|---|
 | Function | bit-exact against the NumPy model | 12 bench runs bit-exact on RTL, day mode among them; gatesim 24 of 24 on the synthesized and the ECO's netlists | sign-off, bench and gatesim |
-| Throughput | at least 354 Mpixel/s | 354.29 Mpixel/s | `bench_mpixel_per_s` |
+| Throughput | at least 354 Mpixel/s | 354.23 Mpixel/s (one beat every three cycles at 0.941 ns) | `bench_mpixel_per_s` |
 | Latency beyond four stripe rows | at most 120 cycles | 85 cycles | `bench_latency_over_rows_cycles` |
 | Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | sign-off, coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off, mutants |
@@ -46,9 +49,9 @@ passed. The block is **signed off and released** at commit 5bc347e (release 1.2)
 | Die area | at most 28,667 um2 (the fixed L's bounding box) | 28,666 um2 | sign-off, goals |
 | Clock slew | 60 ps at every tree pin at SS (own), at register pins at TT (sign-off) | 48.6 ps at SS, 43.4 ps at TT over 13,270 tree pins; sign-off's 34.1 ps (at the ECO's ``g_tag[14].tag[0]``) | `make final-checks` |
 | Clock skew, registers of `clk` | at most 30 ps at SS, 20 ps at FF (release 1.2) | 27.3 ps at SS, 15.9 ps at FF (release 1.1: 25.8 and 15.9 ps) | `make handoff-check` (`scripts/clock_latency.tcl`) |
-| Size | about 60,000 placed cells (specification, Size) | 53,895 synthesized for release 1.2; 57,499 placed, 1,119 of them hold buffers and 155 the ECO's cones | sign-off, size; `make cell-classes`; `make hold-classes` |
+| Size | about 50,000 placed cells | **missed**: 57,499 placed (15% above), 1,119 of them hold buffers and 155 the ECO's cones; 53,895 synthesized (8% above) | `make cell-classes`; sign-off, size; signoff/pending |
 | Starting utilization | 53% over the L | 52.93% at the floorplan, 55.11% routed | `make final-checks` |
-| SLVT share | at most 35% of cells | 12.0% | `make final-checks` |
+| SLVT share | at most 35% of cells | 12.02% (6,914 of 57,499) | `make final-vt-mix` (in `make final-checks`) |
 | Bit slices | every scripted register within 1 um, through routing | 1,684 registers, worst 0.000 um | `make final-checks` |
 | Scan | 16 chains, pclk on its own, flushed | 16 chains, chain 15 on pclk; shift simulation of the ECO's netlist passes (695 cycles) | `make scan-sim` |
 | Four-state reset | no control output unknown after reset | passes on the ECO's netlist | `make xsim` |
@@ -70,7 +73,7 @@ layout and the ECO on it, runs the own checks on the ECO's layout and signs it o
 
 | Figure (release 1.2 targets) | Release 1.1 | Release 1.2 | Target |
 |---|---|---|---|
-| sign-off | PASS 28, lock applied | SIGNOFF PASS 29, release run 30, `frozen` passing, pending empty | PASS with the lock, `frozen`, own checks, no pending |
+| sign-off | PASS 28, lock applied | SIGNOFF PASS 29, release run 30, `frozen` passing, no sign-off row pending (`placed_cells` is the project's own) | PASS with the lock, `frozen`, own checks, no pending |
 | function | 11 bench runs, gatesim 22 of 22 | 12 bench runs (`day_mode` added), gatesim 24 of 24 | every case bit-exact on RTL and ECO netlist |
 | cells moved from release 1.1 | n/a | 0 (163 added, 80 removed, 3 resized, 698 nets rerouted) | 0 |
 | setup WNS at SS, func | +16.6 ps | +16.6 ps | not below +12.6 ps |
@@ -78,12 +81,14 @@ layout and the ECO on it, runs the own checks on the ECO's layout and signs it o
 | clk skew, registers, SS / FF (`scripts/clock_latency.tcl`) | 25.8 / 15.9 ps | 27.3 / 15.9 ps | at most 30 / 20 ps |
 | hold buffers (`make hold-classes`) | 1,119 | 1,119 | at most 1,300 |
 | power, workload at TT | 56.07 mW | 56.09 mW | not above 56.8 mW |
-| throughput, latency | 354.29 Mpixel/s, 85 cycles | 354.29 Mpixel/s, 85 cycles | unchanged |
+| throughput, latency | 354.29 Mpixel/s (read high), 85 cycles | 354.23 Mpixel/s, 85 cycles | unchanged |
 | bit slices | 1,684, worst 0.000 um | 1,684, worst 0.000 um | unchanged |
 
-Every target of the release is met. Three runs of the ECO from the same start at 8 threads, two in development
-(runs/eco_1_2.rst) and the release run, gave the same databases, and the release run rebuilt release 1.1's layout
-byte for byte before it.
+Every target of this table is met. Release 1.1's bench, which stays as released, divides the workload run's 6,002
+beats by the 6,001 slot intervals that they span, so its 354.29 Mpixel/s reads high by one part in 6,001. Release
+1.2's bench divides the 6,001 beats after the first by that span. Three runs of the ECO from the same start at 8
+threads, two in development (runs/eco_1_2.rst) and the release run, gave the same databases, and the release run
+rebuilt release 1.1's layout byte for byte before it.
 
 ## Status
 
@@ -104,9 +109,10 @@ Closed:
   routed database that trims the clock tree and repairs slew and hold by threshold flavour alone (no cell, place or
   wire changed), and the hand-off views with their read check, which reads the GDS too (flow/, scripts/);
 - sign-off configuration with the locked limits, the clock-domain crossing entries and the IR-drop feed points at
-  the assumed bump sites (signoff/); signoff/pending is empty;
+  the assumed bump sites (signoff/);
 - own checks, each shown failing on a bad input: floorplan and scan targets, the fakeram model test, the scan shift
-  simulation, the four-state netlist simulation, the bit-slice report and the clock slew (runs/own_checks.rst);
+  simulation, the four-state netlist simulation, the bit-slice report, the clock slew and the SLVT share
+  (runs/own_checks.rst);
 - the ECO stage by threshold flavour: on release 1.1's routed block it moved 46 tree cells, 2 slew drivers and 25
   hold cells (26 swaps) to another flavour, kept every net's wiring (the same `make db-digest` of the nets before
   and after) and repeated byte for byte; its verdict and its footprint check were each seen to fail (runs/eco_by_flavour.rst). The
@@ -134,9 +140,14 @@ Closed:
   vectors and run, the design review of the change (doc/design_review.rst, D1 to D6), the ECO's stages, and a
   development sign-off of its layout with `SIGNOFF PASS` (runs/eco_1_2.rst); coverage and mutants pass on the 1.2 RTL;
 - release 1.2 at commit 5bc347e: its clean-checkout sign-off and release runs, the hand-off views built and read, and
-  every target of the release met (runs/release_1_2.rst).
+  every target of the release met (runs/release_1_2.rst);
+- release 1.2's layout built again and signed off at commit a426319, with the SLVT share checked, the corrected
+  throughput measure and the size miss listed (runs/release_1_2_again.rst).
 
-Open: nothing. signoff/pending is empty. Weaknesses known and left: sign-off's drc reads 62 of the die's 308
+Open: the size. The requirements plan about 50,000 placed cells, and release 1.2 has 57,499 placed and 53,895
+synthesized. The two-lane datapath synthesizes 8% above the estimate, and the layout adds repair buffers, the clock
+tree, hold buffers and port buffers (specification, Size). It stands in signoff/pending as `placed_cells`, a row of
+the project's own that sign-off does not judge. Weaknesses known and left: sign-off's drc reads 62 of the die's 308
 windows; flat timing with the SoC was not run (the block keeps 3.5 ps of hold at FF); the worst setup paths still
 capture 48 to 65 ps before launch at SS, and the mean insertion delay (399.0 ps at SS) did not come down
 (runs/release_1_1.rst, runs/release_1_2.rst).
@@ -148,8 +159,12 @@ Runs and their records are in runs/, and `runs/signoff.csv` holds the figures of
 Release 1.2 is commit 5bc347e. From a clean checkout of it, beside the lock (the locked limits), `make signoff` gave
 `SIGNOFF PASS` (29 passed), `signoff run signoff/narooma_vnf_eco.toml --release` gave `SIGNOFF PASS` (30 passed,
 the figures within the recorded `runs/signoff.csv`), and `make handoff` and `make handoff-check` built and read every
-hand-off view of the ECO's layout (runs/release_1_2.rst). The commits after 5bc347e change only documents, records
-and `make path-report`, which also reports the paths through the ECO's cells.
+hand-off view of the ECO's layout (runs/release_1_2.rst). The commits from 5bc347e to a426319 change no RTL,
+constraint, flow or layout input. They add the paths through the ECO's cells to `make path-report`, the SLVT share
+check, the corrected throughput measure in `eco/tb.patch`, the size miss in signoff/pending and documents. At
+a426319 the layout was built again from synthesis and signed off with `SIGNOFF PASS` (29 passed) and a release run
+with `SIGNOFF PASS` (30 passed), with the same figures but the throughput (runs/release_1_2_again.rst). The commits
+after a426319 change only documents and records.
 
 Release 1.1 is commit 928a8b4 and stays buildable from it. From a clean checkout of it, beside the lock (the locked limits and testbench),
 `make signoff` gave `SIGNOFF PASS` (28 passed), `signoff run signoff/narooma_vnf.toml --release` gave
