@@ -399,7 +399,7 @@ Figure                       Value                            Source
 ============================ ================================ ==================================================
 cells                        57,416 placed, 3,522 taps        ``make final-utilization``
 utilization over the L       55.07% (55.53% with taps)        same
-SLVT share                   12.0%                            same
+SLVT share                   12.02% (6,902 of 57,416)         ``make final-vt-mix``
 hold buffers                 1,119                            ``make hold-classes``
 setup at SS                  +16.6 ps func, +396.3 ps shift   sign-off, slack
 hold at SS / TT / FF         +7.8 / +6.5 / +3.5 ps            sign-off, slack
@@ -473,10 +473,11 @@ Sign-off
 --------
 
 ``make signoff`` builds every stage that is out of date (all of them from a clean checkout), runs the project's own
-checks on the final layout and the whole sign-off (``signoff run signoff/narooma_vnf.toml``), and fails when either
-fails. The own checks (``OWN_CHECKS``) are the floorplan check on ``6_final.odb``, the bit-slice report, the clock
-slew in both modes at every corner, the cell figures with utilization and SLVT share, and the scan shift and
-four-state simulations of the final netlist. make runs them with ``-k``, so every one runs when another fails.
+checks on the final layout and the whole sign-off (``signoff run signoff/narooma_vnf_eco.toml`` on the layout of
+release 1.2), and fails when either fails. The own checks (``OWN_CHECKS``) are the floorplan check on
+``6_final.odb``, the bit-slice report, the clock slew in both modes at every corner, the cell figures with
+utilization, the SLVT share (at most 35% of the cells), and the scan shift and four-state simulations of the final
+netlist. make runs them with ``-k``, so every one runs when another fails.
 
 Checks
 ------
