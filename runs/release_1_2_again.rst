@@ -23,8 +23,8 @@ and ran ``make eco-gds`` on 8 threads (22:44 to 01:10 UTC). It built release 1.1
 of release 1.2 on it. The machine held no earlier build. We then fast-forwarded the checkout to a426319, whose layout
 inputs equal 2f034a3's and 5bc347e's, and ran ``make signoff`` (01:12 to 01:38 UTC). Every stage found its inputs
 unchanged and kept its output, so the own checks and sign-off read the layout built above. ``signoff run
-signoff/narooma_vnf_eco.toml --release``, ``make cell-classes`` and ``make db-digest`` of the ECO's final database
-followed in the same checkout::
+signoff/narooma_vnf_eco.toml --release``, ``make cell-classes``, ``make db-digest`` of the ECO's final database,
+``make handoff`` and ``make handoff-check`` followed in the same checkout::
 
     VT MIX PASS: SLVT share 12.02 % (at most 35 %)
     SIGNOFF PASS narooma_vnf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -32,7 +32,9 @@ followed in the same checkout::
 
 Every own check passed: floorplan and scan targets, bit slices (1,684 at 0.000 um), clock slew (48.6 ps at SS),
 utilization, the SLVT share (6,914 SLVT, 13,575 LVT and 37,010 RVT of 57,499 cells), ``SCAN SIM PASS: 16 chains,
-695 clock cycles`` and ``XSIM PASS``.
+695 clock cycles`` and ``XSIM PASS``. ``make handoff`` and ``make handoff-check`` built and read every hand-off view
+of this layout (exit 0, ``GDS CHECK PASS``), with ``clk`` skew 27.3 ps at SS and 15.9 ps at FF over 8,590 registers,
+as in the release run.
 
 Against the release run
 -----------------------
@@ -67,6 +69,6 @@ ECO's route 1,237 s against 873 s, with peaks of 22.1 and 20.7 GiB against 20.7 
 Not run or left open
 --------------------
 
-- The hand-off views were not built again from this layout, and the path and hold-class reports were not run.
+- ``make path-report`` and ``make hold-classes`` were not run again.
 - The size stays a miss: 57,499 placed cells, 15% above the planned 50,000, and 53,895 synthesized, 8% above.
 - Release 1.1's configuration keeps its own bench, which still reports 354.29 Mpixel/s for release 1.1's RTL.
