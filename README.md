@@ -201,6 +201,7 @@ NumPy and pytest.
 | `make cell-classes` | the final layout's placed cells by origin (synthesis, repair, clock tree, hold, ports), for the specification's Size table |
 | `make clock-drift` | clock arrivals of the tree stage's estimate against the final extraction, by hop, branch and wire |
 | `make db-digest DIGEST_DB=...` | a digest of a stage database (every instance's placement, every net's pins and wiring) for comparing runs |
+| `make final-checks` | the own checks on the final layout: floorplan and scan targets, bit slices, clock slew, cell figures and the SLVT share (`make final-vt-mix`, at most 35% of cells) |
 | `make own-checks` | scan shift simulation through all 16 chains and the four-state simulation of the latest netlist |
 | `make eco-source`, `make eco-synth` | release 1.2's patched copy of rtl/ and tb/ in build/eco/source, and its synthesis |
 | `make eco-patch`, `make eco-route`, `make eco-repair`, `make eco-final`, `make eco-gds` | the ECO's stages on release 1.1's final layout, in build/narooma_vnf_eco |
