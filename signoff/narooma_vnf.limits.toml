@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                     # twice the planned 50,000 cells
+cells = 50000                      # the planned size: about 50,000 placed cells (requirements)
 
 [timing]
 
