@@ -32,9 +32,11 @@ R6      medium    0.15 um2 a cell underestimated the area: 12,000 scan   The out
 R7      medium    DET's top 30 pins lie above the foot. With its pin     DET stands at least 5 um west of the notch line over   Floorplan check in CI (setback). Global route at
                   edge on the notch line they could neither be reached   its full height.                                       DET without overflow, and detailed route with no
                   nor given hold buffers.                                                                                       marker at DET (runs/scan_order_and_eco.rst).
-R8      note      The size ceiling of 100,000 cells lets synthesis       No change. ``LANES`` is set to the value nearer         runs/trial_synthesis.rst
-                  reach 150,000 cells unnoticed.                         50,000 cells, and the README reports the synthesized
-                                                                         and placed counts.
+R8      note      The size ceiling of 100,000 cells let synthesis reach  The limits plan 50,000 cells, so sign-off's ``size``   runs/trial_synthesis.rst; sign-off's ``lock`` and
+                  150,000 cells unnoticed.                               check fails a synthesized netlist above 75,000.        ``size`` on release 1.2's netlist
+                                                                         ``LANES`` is set to the value nearer 50,000 cells,     (runs/size_limit.rst).
+                                                                         and the README reports the synthesized and placed
+                                                                         counts.
 R9      note      The throughput goal has 0.07% margin. One idle slot    The sequencer accepts a beat in every slot in which    Bench run ``workload``, ``FIGURE mpixel_per_s``.
                   in about 1,500 cycles fails it.                        one is offered.
 S1      high      A ``pclk`` reset while a commit waits for a stripe     The commit request is reset first and the shadow two   Bench run ``reset_handshake``: ``presetn`` at 24
