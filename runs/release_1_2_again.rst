@@ -1,5 +1,5 @@
-Release 1.2 signed off again
-============================
+Release 1.2 through sign-off again
+==================================
 
 Three figures of the requirements were held too weakly after release 1.2. The SLVT share was printed by ``make
 final-utilization`` but nothing failed on it, the workload run's throughput read high, and the planned size had been

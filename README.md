@@ -18,15 +18,16 @@ corner is the ISP statistics block's notch. `doc/layout.png` is release 1.1's la
 
 ## Targets and results
 
-Release 1.2's layout (commit 5bc347e) was built again from synthesis in a fresh clone and signed off at commit
+Release 1.2's layout (commit 5bc347e) was built again from synthesis in a fresh clone and passed sign-off at commit
 a426319, which adds the SLVT share check, the corrected throughput measure of the workload run and the size miss in
 signoff/pending, and changes no RTL, constraint, flow or layout input. The clone was made beside the lock (the locked
 limits), so sign-off's lock check applied. `make signoff` there built release 1.1's layout, the ECO of release 1.2
 on it and its GDS, ran the own checks on the ECO's layout and the whole `signoff run signoff/narooma_vnf_eco.toml
 --record` in both modes at SS, TT and FF. It ended **`SIGNOFF PASS`**: 29 checks passed, the lock and `frozen` among
 them, and none failed. `signoff run signoff/narooma_vnf_eco.toml --release` in the same checkout then ended
-**`SIGNOFF PASS`**, with 30 checks passed. Every own check on the same layout passed. The block is **signed off**
-with the release 1.2 layout, and it misses one target of the requirements, its size (Open, below). The figures come
+**`SIGNOFF PASS`**, with 30 checks passed. Every own check on the same layout passed. The block is **not signed
+off**, because the release 1.2 layout misses one target of the requirements, its size, which stands in
+signoff/pending (Open, below). The figures come
 from that run (`runs/signoff.csv`, runs/release_1_2_again.rst), and equal those of the release run of 5bc347e
 (runs/release_1_2.rst) except the throughput, unless the last column says otherwise. Release 1.1's are in
 `runs/release_1_1.rst` and release 1.0's in `runs/release.rst`.
@@ -49,7 +50,7 @@ from that run (`runs/signoff.csv`, runs/release_1_2_again.rst), and equal those 
 | Die area | at most 28,667 um2 (the fixed L's bounding box) | 28,666 um2 | sign-off, goals |
 | Clock slew | 60 ps at every tree pin at SS (own), at register pins at TT (sign-off) | 48.6 ps at SS, 43.4 ps at TT over 13,270 tree pins; sign-off's 34.1 ps (at the ECO's ``g_tag[14].tag[0]``) | `make final-checks` |
 | Clock skew, registers of `clk` | at most 30 ps at SS, 20 ps at FF (release 1.2) | 27.3 ps at SS, 15.9 ps at FF (release 1.1: 25.8 and 15.9 ps) | `make handoff-check` (`scripts/clock_latency.tcl`) |
-| Size | about 50,000 placed cells | **missed**: 57,499 placed (15% above), 1,119 of them hold buffers and 155 the ECO's cones; 53,895 synthesized (8% above) | `make cell-classes`; sign-off, size; signoff/pending |
+| Size | about 50,000 placed cells | **missed**: 57,499 placed (15% above), 1,119 of them hold buffers and 155 the ECO's cones; 53,895 synthesized (8% above), of which sign-off's size counts 50,908 against its bar of 75,000 (1.5 times the planned 50,000, commit 8f0e9fc) | `make cell-classes`; sign-off, size (runs/size_limit.rst); signoff/pending |
 | Starting utilization | 53% over the L | 52.93% at the floorplan, 55.11% routed | `make final-checks` |
 | SLVT share | at most 35% of cells | 12.02% (6,914 of 57,499) | `make final-vt-mix` (in `make final-checks`) |
 | Bit slices | every scripted register within 1 um, through routing | 1,684 registers, worst 0.000 um | `make final-checks` |
@@ -68,12 +69,12 @@ It is made as an ECO on release 1.1's final layout: the frozen `rtl/` and `tb/` 
 `eco/rtl.patch` and `eco/tb.patch` are applied by `make eco-source` to a copy, which `make eco-synth` synthesizes.
 The ECO's stages (doc/physical.rst, Functional ECO of release 1.2) add 8 scan registers and 155 cone cells, remove
 80 gates and route the touched nets with the router, with no start cell moved. `make signoff` builds release 1.1's
-layout and the ECO on it, runs the own checks on the ECO's layout and signs it off with
+layout and the ECO on it, runs the own checks on the ECO's layout and runs sign-off on it with
 `signoff/narooma_vnf_eco.toml`, whose `[frozen]` table holds it to release 1.1's.
 
 | Figure (release 1.2 targets) | Release 1.1 | Release 1.2 | Target |
 |---|---|---|---|
-| sign-off | PASS 28, lock applied | SIGNOFF PASS 29, release run 30, `frozen` passing, no sign-off row pending (`placed_cells` is the project's own) | PASS with the lock, `frozen`, own checks, no pending |
+| sign-off | PASS 28, lock applied | SIGNOFF PASS 29, release run 30, `frozen` passing; **missed**: `placed_cells` pending (57,499 placed cells) | PASS with the lock, `frozen`, own checks, no pending |
 | function | 11 bench runs, gatesim 22 of 22 | 12 bench runs (`day_mode` added), gatesim 24 of 24 | every case bit-exact on RTL and ECO netlist |
 | cells moved from release 1.1 | n/a | 0 (163 added, 80 removed, 3 resized, 698 nets rerouted) | 0 |
 | setup WNS at SS, func | +16.6 ps | +16.6 ps | not below +12.6 ps |
@@ -84,7 +85,7 @@ layout and the ECO on it, runs the own checks on the ECO's layout and signs it o
 | throughput, latency | 354.29 Mpixel/s (read high), 85 cycles | 354.23 Mpixel/s, 85 cycles | unchanged |
 | bit slices | 1,684, worst 0.000 um | 1,684, worst 0.000 um | unchanged |
 
-Every target of this table is met. Release 1.1's bench, which stays as released, divides the workload run's 6,002
+Every target of this table but the sign-off row is met. Release 1.1's bench, which stays as released, divides the workload run's 6,002
 beats by the 6,001 slot intervals that they span, so its 354.29 Mpixel/s reads high by one part in 6,001. Release
 1.2's bench divides the 6,001 beats after the first by that span. Three runs of the ECO from the same start at 8
 threads, two in development (runs/eco_1_2.rst) and the release run, gave the same databases, and the release run
@@ -140,9 +141,11 @@ Closed:
   vectors and run, the design review of the change (doc/design_review.rst, D1 to D6), the ECO's stages, and a
   development sign-off of its layout with `SIGNOFF PASS` (runs/eco_1_2.rst); coverage and mutants pass on the 1.2 RTL;
 - release 1.2 at commit 5bc347e: its clean-checkout sign-off and release runs, the hand-off views built and read, and
-  every target of the release met (runs/release_1_2.rst);
-- release 1.2's layout built again and signed off at commit a426319, with the SLVT share checked, the corrected
-  throughput measure and the size miss listed (runs/release_1_2_again.rst).
+  every figure of the release met but the size (runs/release_1_2.rst);
+- release 1.2's layout built again at commit a426319 and passed sign-off, with the SLVT share checked, the corrected
+  throughput measure and the size miss listed (runs/release_1_2_again.rst);
+- the locked limits with the planned size of 50,000 cells, under which sign-off's lock and size checks pass on both
+  configurations (runs/size_limit.rst).
 
 Open: the size. The requirements plan about 50,000 placed cells, and release 1.2 has 57,499 placed and 53,895
 synthesized. The two-lane datapath synthesizes 8% above the estimate, and the layout adds repair buffers, the clock
@@ -162,9 +165,9 @@ the figures within the recorded `runs/signoff.csv`), and `make handoff` and `mak
 hand-off view of the ECO's layout (runs/release_1_2.rst). The commits from 5bc347e to a426319 change no RTL,
 constraint, flow or layout input. They add the paths through the ECO's cells to `make path-report`, the SLVT share
 check, the corrected throughput measure in `eco/tb.patch`, the size miss in signoff/pending and documents. At
-a426319 the layout was built again from synthesis and signed off with `SIGNOFF PASS` (29 passed) and a release run
+a426319 the layout was built again from synthesis and passed sign-off with `SIGNOFF PASS` (29 passed) and a release run
 with `SIGNOFF PASS` (30 passed), with the same figures but the throughput (runs/release_1_2_again.rst). The commits
-after a426319 change only documents and records.
+after a426319 change only documents, records and, at 8f0e9fc, the locked limits' planned size, which no stage reads.
 
 Release 1.1 is commit 928a8b4 and stays buildable from it. From a clean checkout of it, beside the lock (the locked limits and testbench),
 `make signoff` gave `SIGNOFF PASS` (28 passed), `signoff run signoff/narooma_vnf.toml --release` gave
@@ -175,7 +178,7 @@ to c02bec2 change only documents and records.
 
 Release 1.0 is commit 0982578 and stays buildable from it: `make signoff` there gave `SIGNOFF PASS` (28 passed) and
 its release run 29 (runs/release.rst). Because its installed `optimize_mirroring` does not repeat, a rebuild of
-0982578 gives one of two layouts, both signed off: the recorded one (setup +12.6 ps at SS, hold +3.0 ps at FF) and
+0982578 gives one of two layouts, both passing sign-off: the recorded one (setup +12.6 ps at SS, hold +3.0 ps at FF) and
 one with setup +11.1 ps and hold +9.6, +8.2 and +3.5 ps at SS, TT and FF, which a clean-checkout rebuild of fc905e7
 (the same scripts) gave with `SIGNOFF PASS` (28 passed).
 
