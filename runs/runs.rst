@@ -73,4 +73,5 @@ Run Commit   Stage          Cells       WNS (ps)   TNS (ps)     Hold     Overflo
 23  a426319  sign-off       57,499      +16.6      0            +3.5     0        0     8,280.1     Release 1.2 through sign-off again
 24  8f0e9fc  synthesis      53,895      n/a        n/a          n/a      n/a      n/a   7,050.3     Size check at 50,000 cells
 24  8f0e9fc  synthesis      54,058      n/a        n/a          n/a      n/a      n/a   7,059.4     Size check at 50,000 cells
+24  fa542f2  sign-off       57,499      +16.6      0            +3.5     0        0     8,280.1     Size check at 50,000 cells
 === ======== ============== =========== ========== ============ ======== ======== ===== =========== =============================

@@ -37,7 +37,20 @@ release 1.2 (ECO)            53,895           50,908           150,000      75,0
 release 1.1                  54,058           51,040           150,000      75,000
 ============================ ================ ================ ============ ============
 
-The check counts cells without buffers and tie cells, and both netlists pass with 32% margin. Nothing read by the flow
-changed, so no layout was built and no other check was run. The ``LANES`` = 3 netlist of the trial synthesis (70,505
-cells) would also be under the new bar. The size target itself, about 50,000 placed cells, is still missed (57,499
-placed in release 1.2) and stays in signoff/pending as ``placed_cells``.
+The check counts cells without buffers and tie cells, and both netlists pass with 32% margin. The ``LANES`` = 3
+netlist of the trial synthesis (70,505 cells) would also be under the new bar. The size target itself, about 50,000
+placed cells, is still missed (57,499 placed in release 1.2) and stays in signoff/pending as ``placed_cells``.
+
+Nothing that the flow reads changed, so no layout was built again. The clone of runs/release_1_2_again.rst, with its
+build folder, was made again at commit fa542f2, and ``make signoff`` kept every stage from synthesis to the ECO's GDS
+(``inputs unchanged``). Its own checks and the whole sign-off run then passed under the new limits, and the release
+run after it too::
+
+    VT MIX PASS: SLVT share 12.02 % (at most 35 %)
+    SCAN SIM PASS: 16 chains, 695 clock cycles
+    XSIM PASS: no control output unknown after reset
+    SIGNOFF PASS narooma_vnf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS narooma_vnf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``runs/signoff.csv`` came out unchanged, so every recorded figure equals that of runs/release_1_2_again.rst. The
+release run's ``record`` held the 20 figures to it. The hand-off views were not built again.

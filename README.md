@@ -25,10 +25,12 @@ limits), so sign-off's lock check applied. `make signoff` there built release 1.
 on it and its GDS, ran the own checks on the ECO's layout and the whole `signoff run signoff/narooma_vnf_eco.toml
 --record` in both modes at SS, TT and FF. It ended **`SIGNOFF PASS`**: 29 checks passed, the lock and `frozen` among
 them, and none failed. `signoff run signoff/narooma_vnf_eco.toml --release` in the same checkout then ended
-**`SIGNOFF PASS`**, with 30 checks passed. Every own check on the same layout passed. The block is **not signed
-off**, because the release 1.2 layout misses one target of the requirements, its size, which stands in
-signoff/pending (Open, below). The figures come
-from that run (`runs/signoff.csv`, runs/release_1_2_again.rst), and equal those of the release run of 5bc347e
+**`SIGNOFF PASS`**, with 30 checks passed. Every own check on the same layout passed. At commit fa542f2, whose
+locked limits plan 50,000 cells in place of 100,000, a clone on the same build folder kept every stage, and `make
+signoff` and the release run gave `SIGNOFF PASS` again (29 and 30 passed) with the same figures
+(runs/size_limit.rst). The block is **not signed off**, because the release 1.2 layout misses one target of the
+requirements, its size, which stands in signoff/pending (Open, below). The figures come from the run at a426319
+(`runs/signoff.csv`, runs/release_1_2_again.rst), and equal those of the release run of 5bc347e
 (runs/release_1_2.rst) except the throughput, unless the last column says otherwise. Release 1.1's are in
 `runs/release_1_1.rst` and release 1.0's in `runs/release.rst`.
 
@@ -74,7 +76,7 @@ layout and the ECO on it, runs the own checks on the ECO's layout and runs sign-
 
 | Figure (release 1.2 targets) | Release 1.1 | Release 1.2 | Target |
 |---|---|---|---|
-| sign-off | PASS 28, lock applied | SIGNOFF PASS 29, release run 30, `frozen` passing; **missed**: `placed_cells` pending (57,499 placed cells) | PASS with the lock, `frozen`, own checks, no pending |
+| sign-off | PASS 28, lock applied | SIGNOFF PASS 29, release run 30, `frozen` passing, also under the 50,000-cell limits (fa542f2); **missed**: `placed_cells` pending (57,499 placed cells) | PASS with the lock, `frozen`, own checks, no pending |
 | function | 11 bench runs, gatesim 22 of 22 | 12 bench runs (`day_mode` added), gatesim 24 of 24 | every case bit-exact on RTL and ECO netlist |
 | cells moved from release 1.1 | n/a | 0 (163 added, 80 removed, 3 resized, 698 nets rerouted) | 0 |
 | setup WNS at SS, func | +16.6 ps | +16.6 ps | not below +12.6 ps |
